@@ -1,0 +1,350 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst
+.. Coshocton-DIV specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+=====================================
+Coshocton-DIV Specification and Plan
+=====================================
+
+1 Design
+========
+
+Coshocton-DIV is the space-diversity combiner of a dual-polarization
+backhaul modem, built in IHP SG13G2 for 137.5 MHz. It takes four antenna
+branches, a main and a diversity branch for each of the H and V
+polarizations. Each branch is delayed to align it with its partner and
+filtered by a widely linear FIR that corrects IQ imbalance. The two branches
+of a polarization are summed, the carrier phase is removed by a
+decision-directed tracker, and one soft symbol per polarization leaves the
+block every two cycles (68.75 Mbaud). The FIR taps of all four branches
+adapt by LMS on the decision error of their polarization.
+
+The block has two levels. The hardened partition ``branch`` is placed four
+times and holds the delay buffer, the FIR and the LMS update of one branch.
+The top ``combiner`` holds the per-polarization paths, the input and output
+port registers, the AXI4-Lite slave and the register file.
+
+The units of each level are given in the following table.
+
+========  =====================  ==============================================
+Level     Unit                   Function
+========  =====================  ==============================================
+branch    ``branch_input``       Sample port register, sample parity counter
+branch    ``delay_buffer``       0 to 255 sample delay in two SRAMs, bypass,
+                                 fill tracking
+branch    ``widely_linear_fir``  Regressor line, shared multiply-add tree for
+                                 the direct and conjugate tap sets
+branch    ``lms_update``         Error port register, regressor alignment,
+                                 update products, tap accumulators
+branch    ``branch_config``      Configuration registers, tap write and
+                                 read-back
+combiner  ``stream_input``       South-edge port and transport registers,
+                                 valid pairing
+combiner  ``polarization_path``  Sum, derotation, slicer, error, back-rotation,
+                                 error broadcast (one for H, one for V)
+combiner  ``phase_tracker``      Phase detector, loop filter, NCO, sine and
+                                 cosine table
+combiner  ``mse_estimator``      Leaky average of the squared decision error
+combiner  ``symbol_output``      Soft-symbol transport and port registers
+combiner  ``axi_lite_slave``     AXI4-Lite handshakes on ``aclk``
+combiner  ``register_file``      Global registers, configuration bus to the
+                                 four partitions
+combiner  ``reset_sequencer``    Core reset stretching and ordering
+both      ``sram_2p_256x16``,    Wrappers for the SRAM macro, the clock gate
+          ``clock_gate``,        cell and the reset synchronizer
+          ``reset_synchronizer``
+========  =====================  ==============================================
+
+The partition instances are ``u_branch_h_main``, ``u_branch_h_diversity``,
+``u_branch_v_main`` and ``u_branch_v_diversity``. The partition has no
+parameter override, so all four copies share one hardened layout. The number
+of taps in each set, ``TAPS``, is a package parameter of 3.
+
+2 Number formats
+================
+
+All data words are two's complement. A value is written Q.f when its real
+value is the integer divided by 2\ :sup:`f`. The following operators are used
+in this specification and in the reference model.
+
+===============  ============================================================
+Operator         Meaning
+===============  ============================================================
+``a >>> s``      Arithmetic shift right, which rounds toward minus infinity
+``rnd(a, s)``    ``(a + 2**(s-1)) >>> s``, round half up
+``sat_n(a)``     ``a`` clamped to the range -2\ :sup:`n-1` to
+                 2\ :sup:`n-1` - 1
+===============  ============================================================
+
+Every sum and product below is exact. Rounding and saturation take place only
+where an operator is written.
+
+The formats of the main words are listed in the next table.
+
+==================  =======  ======  ===========================================
+Word                Bits     Format  Note
+==================  =======  ======  ===========================================
+Sample x            12 + 12  Q.11    I in bits 11:0, Q in bits 23:12
+Tap accumulator     24 + 24  Q.22    One for each part of each tap
+Tap coefficient c   16 + 16  Q.14    Bits 23:8 of the accumulator
+Filter output       16 + 16  Q.14    I in bits 15:0, Q in bits 31:16
+Branch sum s        17 + 17  Q.14
+Derotated symbol r  18 + 18  Q.14
+Decision d          16 + 16  Q.14
+Derotated error     16 + 16  Q.14
+Decision error e    12 + 12  Q.11    I in bits 11:0, Q in bits 23:12
+Soft symbol         14 + 14  Q.12    I in bits 13:0, Q in bits 27:14
+NCO phase           16       2π/65536 per step
+Sine and cosine     12       Q.11
+==================  =======  ======  ===========================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks from one source, with rising edges together.
+
+=========  ===========  ================================  ===========  ==============================
+Clock      Port         Frequency                         SDC period   Use
+=========  ===========  ================================  ===========  ==============================
+``clk``    ``clk``      137.5 MHz                         7.272 ns     Data path, both levels
+``aclk``   ``aclk``     68.75 MHz, synchronous 2:1        14.544 ns    AXI4-Lite slave only
+=========  ===========  ================================  ===========  ==============================
+
+Every ``aclk`` edge is also a ``clk`` edge. Paths between the two clocks are
+ordinary timed paths with no synchronizer. A signal that one domain holds for
+exactly two ``clk`` cycles is sampled by exactly one ``aclk`` edge, and a
+signal that ``aclk`` launches is seen by exactly two ``clk`` edges. The
+handover between the AXI slave and the register file is built on these two
+facts (section 6 of the interface specification).
+
+3.2 Resets
+----------
+
+Each clock domain has its own active-low reset port, ``rst_n`` for ``clk`` and
+``aresetn`` for ``aclk``. Each port passes a two-stage ``reset_synchronizer``
+of its own clock. Every flop that has a reset is reset synchronously, through
+its D input, so reset assertion and release are both ordinary timed paths and
+no flop output changes between clock edges. Data pipeline registers whose
+contents are qualified by a valid bit have no reset.
+
+The core reset is ordered by ``reset_sequencer``, so that the AXI slave stops
+accepting transfers before any logic behind it enters reset, and starts again
+only after all of it has left reset. Let ``request`` be high in a ``clk``
+cycle when the second stage of the core synchronizer holds 0. The sequencer
+has these registers, none of them reset:
+
+=====================  =======================================================
+Register               Next value at each ``clk`` edge
+=====================  =======================================================
+``count`` (4 bits)     0 if ``request``, else ``min(count + 1, 15)``
+``core_block``         ``request or count < 11``
+``block_delay[2:0]``   ``{block_delay[1:0], core_block}``
+``core_reset``         ``block_delay[2] and (request or count < 7)``
+``branch_reset``       ``core_reset``
+=====================  =======================================================
+
+``core_reset`` resets every ``clk`` register of the top except the
+sequencer and the synchronizer. ``branch_reset`` drives the partitions'
+``rst_n`` pins, inverted. ``core_block`` goes to the AXI slave. If ``request``
+is high in cycles k to k+p-1 after a long idle time, ``core_block`` is high in
+cycles k+1 to k+p+11, ``core_reset`` in cycles k+5 to k+p+7, and the
+partitions are in reset in cycles k+6 to k+p+8. A one-cycle pulse on
+``rst_n`` therefore still gives four cycles of core reset and an eleven-cycle
+block, which every ``aclk`` edge pattern sees.
+
+``areset``, the output of the ``aclk`` synchronizer, resets the AXI slave
+alone. The outcomes seen at the ports are given in the interface
+specification, section 7.
+
+3.3 Modes
+---------
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and
+``scan_en`` are 0 by case analysis. In ``shift``, both are 1, and ``clk`` and
+``aclk`` are 40 ns clocks of the same names. Every flop is on a scan chain.
+In ``shift``, ``test_mode`` passes each reset port straight past its
+synchronizer.
+
+Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1``, with
+``scan_en`` on the test enable. They gate the tap accumulators, the
+configuration registers and the pipeline registers of an idle stream.
+
+4 Data path
+===========
+
+4.1 Timing convention
+---------------------
+
+Every pipeline after the delay buffer advances on every ``clk`` cycle and
+carries its valid bit, so its latency is fixed in cycles. Cycles are counted
+from the cycle in which sample x[2n] stands in the delay buffer's read
+register (cycle 0). "A register in cycle t" means the value that the register
+holds during cycle t, loaded at the edge that starts it. The stages are the
+same in the RTL and in the reference model.
+
+4.2 Input and delay buffer
+--------------------------
+
+The top captures each branch word in a port register at the pin (cycle -3)
+and moves it to a transport register near its partition (cycle -2). The
+transport register of a branch takes valid only when its partner branch of
+the same polarization was valid in the same cycle at the pin. A lone sample
+is dropped and sets that branch's sticky bit in ``STATUS``. The partition
+captures the sample in its port register (cycle -1).
+
+Each valid sample in the partition's port register is written into both
+SRAMs at the write pointer, which then advances by one (modulo 256). In the
+same cycle the SRAMs are read at the write pointer less the delay D. The read
+register (cycle 0) takes:
+
+* the sample itself if D is 0 (bypass register, so an SRAM is never read and
+  written at one address in one cycle),
+* zero if the fill count is less than D,
+* the SRAM word otherwise.
+
+The fill count is cleared by reset and by a write of ``DELAY``, and
+increments with each valid sample up to 255. The read register carries the
+sample's valid bit in every case. The k-th valid sample since reset (k = 0,
+1, ...) is even when k is even, and an even sample in the read register
+completes symbol n = k/2.
+
+4.3 Widely linear FIR
+---------------------
+
+The regressor line holds the last three valid samples and shifts when the
+read register is valid. Symbol n uses x[2n], x[2n-1] and x[2n-2]; the line
+starts at zero after reset.
+
+The filter output of symbol n is
+
+   y[n] = sum over k of ( h_k x[2n-k] + g_k conj(x[2n-k]) ),   k = 0 .. TAPS-1
+
+For a coefficient c and a sample x, the four real products are
+A = c_I x_I, B = c_Q x_Q, C = c_I x_Q and D = c_Q x_I. A direct tap adds
+(A - B) + j(C + D) and a conjugate tap adds (A + B) + j(D - C). The direct
+set is multiplied in cycle 0, from the read register and the line, with the
+direct coefficients held in cycle 0. The conjugate set is multiplied in cycle
+1, from the line, with the conjugate coefficients held in cycle 1. Both sets
+use the same twelve multipliers. The exact sum S of all products (Q.25) gives
+the filter output in cycle 5::
+
+   filtered = sat_16(rnd(S, 11))      (I and Q alike)
+
+``filtered_valid`` is high in cycle 5 for each symbol, and ``filtered_data``
+holds its last value otherwise.
+
+4.4 Polarization path
+---------------------
+
+All steps below run in both ``polarization_path`` instances, H from
+``u_branch_h_main`` and ``u_branch_h_diversity``, V from the other two.
+
+=====  ====================================================================
+Cycle  Register
+=====  ====================================================================
+6      Capture registers beside each partition
+7      s = main + diversity (17 bits each part); valid = both valid
+7      trig = table(phase in cycle 6)
+9      r_I = sat_18(rnd(s_I cos + s_Q sin, 11)),
+       r_Q = sat_18(rnd(s_Q cos - s_I sin, 11)), from s and trig of cycle 7
+10     d = slice(r), e_rot = sat_16(d - r), soft = sat_14(rnd(r, 2))
+11     pd = (r_Q d_I - r_I d_Q) >>> 14 (24 bits), q = e_rot_I² + e_rot_Q²
+12     e_I = sat_12(rnd(e_rot_I cos - e_rot_Q sin, 14)),
+       e_Q = sat_12(rnd(e_rot_Q cos + e_rot_I sin, 14)), with the trig of
+       cycle 7 carried along
+12     prop = pd >>> kp_shift; integ and mse updated (below)
+13     Error broadcast register, midway between the two partitions
+13     phase updated (below)
+=====  ====================================================================
+
+The sine and cosine table has 256 entries T[i] = round(2047 sin(2π(i + 0.5) /
+1024)), i = 0 .. 255. For a phase p, let a = p[15:6], quadrant q = a[9:8] and
+index i = a[7:0]. The table gives
+
+====  ===========  ===========
+q     sin          cos
+====  ===========  ===========
+0     T[i]         T[255 - i]
+1     T[255 - i]   -T[i]
+2     -T[i]        -T[255 - i]
+3     -T[255 - i]  T[i]
+====  ===========  ===========
+
+The slicer uses the order field of the polarization's control register in
+cycle 9. With L levels on each axis (log2 L = order + 1, so 2 for QPSK up to
+64 for 4096-QAM) and b = 15 - log2 L, each part is sliced alone::
+
+   m = clamp(r >>> b, -L/2, L/2 - 1)
+   d = m * 2**b + 2**(b - 1)
+
+Orders 6 and 7 act as 5. The points are odd multiples of 2\ :sup:`b-1`, so
+every constellation fills about ±1.0 in Q.14.
+
+The phase tracker updates on valid symbols only, and only while its
+``track_enable`` bit is set (read in the cycle of each update):
+
+* integ (24 bits, cycle 12) = sat_24(integ + (pd >>> ki_shift)), from pd of
+  cycle 11,
+* phase (16 bits, cycle 13) = phase + prop + (integ >>> 8), modulo 65536, from
+  prop and integ of cycle 12.
+
+The MSE estimator keeps a 32-bit unsigned mse, updated in cycle 12 on each
+valid symbol from q of cycle 11::
+
+   mse = mse + ((q - mse) >>> mse_shift)
+
+The soft symbol passes a transport register (cycle 11) and the port register
+at the pin (cycle 12). ``sym_*_data`` holds its last value while
+``sym_*_valid`` is low.
+
+4.5 LMS update
+--------------
+
+The error of symbol n stands in the partition's error port register in cycle
+14. An error in cycle t is paired with the regressors x[2n], x[2n-1],
+x[2n-2] of the symbol whose x[2n] stood in the read register in cycle t-14.
+An error in a cycle with no such symbol is ignored. With the four products
+P1 = e_I x_I, P2 = e_Q x_Q, P3 = e_I x_Q and P4 = e_Q x_I of each tap
+(registered in cycles 15 and 16), the accumulators are written at the end of
+cycle 16 and hold the new values from cycle 17::
+
+   h_k: acc_I = sat_24(acc_I + ((P1 + P2) >>> mu_h)),  acc_Q = sat_24(acc_Q + ((P4 - P3) >>> mu_h))
+   g_k: acc_I = sat_24(acc_I + ((P1 - P2) >>> mu_g)),  acc_Q = sat_24(acc_Q + ((P3 + P4) >>> mu_g))
+
+This is h_k += 2\ :sup:`-mu_h` e conj(x[2n-k]) and g_k += 2\ :sup:`-mu_g` e
+x[2n-k]. A set adapts only while its enable bit in ``CONTROL`` is set in cycle
+16. Both sets update in the same cycle, so a sample's error reaches both tap
+sets together.
+
+4.6 Decision-error loop
+-----------------------
+
+The loop is counted from the odd sample x[2n-1], which stands in the read
+register one cycle before x[2n], to the first cycle in which the updated taps
+hold (cycle 17). It is 18 cycles, against a limit of 22.
+
+=====  ===================================================  ========
+Cycle  Stage                                                Level
+=====  ===================================================  ========
+-1     x[2n-1] in the read register                         branch
+0      x[2n] in the read register, direct products start    branch
+1      Regressor line, conjugate products start             branch
+2-4    Multipliers (two stages) and adder tree              branch
+5      Sum of both sets, ``filtered_data`` port register    branch
+6      Capture register beside the partition                combiner
+7      Main and diversity sum                               combiner
+8-9    Derotation multiplier                                combiner
+10     Slicer and derotated error                           combiner
+11-12  Back-rotation multiplier                             combiner
+13     Error broadcast register                             combiner
+14     ``error_data`` port register                         branch
+15-16  Update products                                      branch
+17     Tap accumulators hold the update                     branch
+=====  ===================================================  ========
+
+The top's loop stages are fixed before the partition is hardened. Flat timing
+on the loop is closed by placement and buffering, never by adding registers.

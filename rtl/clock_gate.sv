@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// clock_gate.sv
+// Scan-enabled clock gate wrapper
+// ----------------------------------------------------------------------------
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  // The kit marks this cell dont_use, so it is instantiated here.
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// reset_synchronizer.sv
+// Active-low reset synchronizer with test bypass
+// ----------------------------------------------------------------------------
+module reset_synchronizer #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic test_mode,
+  output logic reset_n_out
+);
+
+  logic [STAGES-1:0] stage;
+
+  // Assertion and release both follow a clock edge, so no flop behind the
+  // synchronizer is cleared asynchronously in functional mode.
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], reset_n_in};
+  end
+
+  // Test bypass
+  assign reset_n_out = test_mode ? reset_n_in : stage[STAGES-1];
+
+endmodule
