@@ -158,7 +158,7 @@ Word     Name               Access  Reset        Fields
 0        ``CONTROL``        RW      0x00000880   [0] adapt_h, [1] adapt_g, [7:4] mu_h,
                                                  [11:8] mu_g
 1        ``DELAY``          RW      0            [7:0] delay D in samples
-2        ``FILL``           RO      0            [0] fill done (fill count >= D)
+2        ``FILL``           RO      1            [0] fill done (fill count >= D)
 8 - 10   ``H0`` - ``H2``    RW      see below    Direct tap k: [15:0] I, [31:16] Q
 12 - 14  ``G0`` - ``G2``    RW      0            Conjugate tap k: [15:0] I, [31:16] Q
 =======  =================  ======  ===========  ==============================================
@@ -260,7 +260,8 @@ Transfer in flight at ``rst_n``     Answered with SLVERR (read data 0) unless it
                                     in k+p+9, and ``core_block`` falls in cycle k+p+12. A
                                     transfer presented in the first cycle after the release is
                                     accepted once the slave sees ``core_block`` low.
-``aresetn`` asserted                The slave returns to IDLE with all its outputs low and
+``aresetn`` asserted                ``aresetn`` must be low across at least one ``aclk``
+                                    edge to be seen. The slave returns to IDLE with all its outputs low and
                                     accepts nothing while ``areset`` is high. The data path
                                     keeps running with its configuration. A request already
                                     handed to the register file completes, and its response

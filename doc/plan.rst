@@ -193,7 +193,8 @@ The top captures each branch word in a port register at the pin (cycle -3)
 and moves it to a transport register near its partition (cycle -2). The
 transport register of a branch takes valid only when its partner branch of
 the same polarization was valid in the same cycle at the pin. A lone sample
-is dropped and sets that branch's sticky bit in ``STATUS``. The partition
+is dropped. A lone-sample flag beside the transport register (cycle -2)
+sets that branch's sticky bit in ``STATUS`` from cycle -1. The partition
 captures the sample in its port register (cycle -1).
 
 Each valid sample in the partition's port register is written into both
@@ -299,7 +300,8 @@ valid symbol from q of cycle 11::
 
 The soft symbol passes a transport register (cycle 11) and the port register
 at the pin (cycle 12). ``sym_*_data`` holds its last value while
-``sym_*_valid`` is low.
+``sym_*_valid`` is low. It has no reset, so it is undefined until the first
+symbol and holds through a core reset.
 
 4.5 LMS update
 --------------
@@ -348,3 +350,131 @@ Cycle  Stage                                                Level
 
 The top's loop stages are fixed before the partition is hardened. Flat timing
 on the loop is closed by placement and buffering, never by adding registers.
+
+5 Interfaces and budgets
+========================
+
+The ports, registers and access timing are given in the interface
+specification. Every south-edge interface of the top is registered at the
+pin, so each port path is one register and one wire inside the block.
+
+The budgets of the top's ports are the specification's and are listed in the
+following table.
+
+================  =====  ==============  ============================================
+Interface         Clock  Delay outside   Reason
+================  =====  ==============  ============================================
+``rx_*``          clk    2.9 ns input    The demodulator core abuts the south edge
+``sym_*``         clk    2.9 ns output   The demodulator core abuts the south edge
+``s_axi_*``       aclk   8.0 ns each     The AXI fabric is across the die
+================  =====  ==============  ============================================
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 10 fF.
+
+Each partition port is given 40% of the period inside the partition and 60%
+outside it, so its input and output delays are 0.6 x 7.272 = 4.363 ns. The
+top side is the longer because its wires are. The longest top wire on a
+partition port is the error broadcast, from the register midway between the
+two partitions of a polarization to each partition's ``error_*`` pins: about
+700 um along the strip and 240 um up to the partition edge. Its buffered
+delay at the slow corner is about 0.5 ns, which with a clock-to-output of
+0.5 ns, 0.2 ns of uncertainty and the 5% derate leaves more than 2.5 ns of
+the 4.363 ns unused. The configuration bus runs the width of the die, about
+2,800 um, and is therefore cut into three forward and two return stages of
+under 1,000 um each. Inside the partition every data and configuration port
+meets a register at the pin, so 2.909 ns covers the pin's input buffer and a
+short wire.
+
+6 Memories
+==========
+
+Each partition holds two ``RM_IHPSG13_2P_256x16_c2_bm_bist`` macros
+(419.95 x 136.97 um), one for I and one for Q, behind the ``sram_2p_256x16``
+wrapper. Port A writes and port B reads, with one cycle of read latency. Bits
+15:12 are written as zero. The BIST inputs are tied inactive and A_DLY and
+B_DLY are tied to 1. The top has no memory.
+
+The read path binds at the slow corner (5.14 ns from clock to data), so each
+read register stands at the SRAM's pins. The macro asks for 0.85 ns of
+address hold at the slow corner, so hold is repaired at both corners.
+
+7 Floorplan
+===========
+
+7.1 Top
+-------
+
+The top is a 2:1 rectangle of about 2,800 x 1,400 um. The four partitions
+stand in one row along the north edge, from west to east h_main,
+h_diversity, v_main and v_diversity, with channels of 40 um. The top logic
+fills a strip along the south edge. The H path sits under the H pair and the
+V path under the V pair, so each error broadcast stays in one half of the
+die. The AXI slave and register file sit at the east end of the strip.
+
+The demodulator's pin order, from west to east along the south edge, is
+``rx_h_main``, ``rx_v_main``, ``rx_h_diversity``, ``rx_v_diversity``,
+``sym_h`` and ``sym_v``, each bus in bit order, followed by the clock, reset
+and test pins, with the AXI port at the east end. ``rx_v_main`` and
+``rx_h_diversity`` therefore cross each other and ``sym_h`` runs east across
+the strip. These buses are captured at the pin and registered again near
+their partition or their pin, on Metal3 to TopMetal1, because they are not in
+the decision-error loop.
+
+7.2 Partition
+-------------
+
+The partition is a rectangle whose core is sized for 54% starting
+utilization, counted as the area of cells and macros over the core area:
+
+   core area = (cell area after scan swap + 2 x 57,520 um2) / 0.54
+
+The SRAMs stand at the north end against the west edge in R0, stacked with a
+channel of about 60 um, their pins facing south. The channel carries
+standard-cell rows with no halo on its facing edges, and holds the upper
+SRAM's read registers, input drivers and tie cells, because its read data
+pins lie up to 418 um from the channel mouth and each may drive at most
+64 fF. The port registers line the south edge, where every port is placed,
+on Metal2 and Metal4, grouped by interface in the order of the top's buses.
+The FIR and LMS trees fill the band between them.
+
+The first estimate was about 665 x 1,130 um. The outline is set from the
+first synthesis and frozen at RTL freeze (section 11).
+
+8 Power
+=======
+
+The supply nets are VDD and VSS, and the SRAM pins VDD! and VDDARRAY! join
+VDD. The static drop limit of 3% on each rail is shared as 1.5% for the
+partition and 1.5% for the top, since their drops add. A partition has
+Metal1 rails, Metal5 straps over the SRAM power pins, and TopMetal1 straps as
+its supply pins. The top has Metal1 rails and TopMetal1 straps in the strip,
+and TopMetal2 straps over the whole die that join each partition's TopMetal1
+pins. The top's TopMetal2 straps are its supply pins.
+
+9 Clock tree and scan
+=====================
+
+The ``clk`` pin is near the middle of the south edge. The top's tree reaches
+the top registers and the four partition clock pins, and allows for each
+partition's insertion delay as its timing view gives it. The ``aclk`` tree is
+delayed to match the ``clk`` tree at the registers that exchange data. The
+kit's fanout limit of 8 binds the clock trees too.
+
+Each partition has four scan chains that go straight to top ports. The top
+has its own chains, seven for ``clk`` and one for ``aclk``, each inside one
+clock domain and no longer than a partition chain, so no chain needs a
+lockup latch. No chain ends on a synchronizer's first stage.
+
+10 Sign-off set-up
+==================
+
+The levels are named ``branch`` and ``combiner``, with the configurations
+``signoff/branch.toml`` and ``signoff/combiner.toml``. Both have the modes
+``func`` and ``shift``. The branch has the clock ``clk`` and the port
+prefixes ``sample_``, ``filtered_``, ``error_``, ``cfg_``, ``scan_`` and
+``test_mode``. The combiner has the clocks ``clk`` and ``aclk`` and the port
+prefixes ``rx_``, ``sym_``, ``s_axi_``, ``scan_`` and ``test_mode``. The
+workload run of the top's testbench prints ``FIGURE cycles_per_symbol``.
+
+The project's own scripts measure starting utilization, clock skew,
+insertion delay, flat timing across both levels and the decision-error loop.

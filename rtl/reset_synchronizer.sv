@@ -19,7 +19,14 @@ module reset_synchronizer #(
     stage <= {stage[STAGES-2:0], reset_n_in};
   end
 
-  // Test bypass
-  assign reset_n_out = test_mode ? reset_n_in : stage[STAGES-1];
+  // The bypass is a kit mux cell, because synthesis otherwise adds a
+  // consensus term that lets the raw reset port reach the output in
+  // functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[STAGES-1]),
+    .A1 (reset_n_in),
+    .S  (test_mode),
+    .X  (reset_n_out)
+  );
 
 endmodule
