@@ -1,0 +1,78 @@
+{
+  "top": "branch",
+  "files": [
+    "rtl/coshocton_pkg.sv",
+    "rtl/branch.sv",
+    "rtl/branch_config.sv",
+    "rtl/branch_input.sv",
+    "rtl/clock_gate.sv",
+    "rtl/delay_buffer.sv",
+    "rtl/lms_update.sv",
+    "rtl/sram_2p_256x16.sv",
+    "rtl/widely_linear_fir.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "combiner_tb",
+    "files": [
+      "rtl/axi_lite_slave.sv",
+      "rtl/combiner.sv",
+      "rtl/config_bus_stage.sv",
+      "rtl/mse_estimator.sv",
+      "rtl/phase_tracker.sv",
+      "rtl/polarization_path.sv",
+      "rtl/register_file.sv",
+      "rtl/reset_sequencer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/saturate.sv",
+      "rtl/sine_table.sv",
+      "rtl/slicer.sv",
+      "rtl/stream_input.sv",
+      "rtl/symbol_output.sv",
+      "tb/combiner_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_branch_h_main",
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=adapt",
+      "+test=delay",
+      "+test=tapwrite",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=lone",
+      "+test=registers",
+      "+test=orders",
+      "+test=gaps"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/gen_cases.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
