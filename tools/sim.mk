@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# sim.mk
+# Bench runs in Poppy and Verilator
+# ----------------------------------------------------------------------------
+# Sources, bench and runs are read from the design description.
+
+SIM_DESIGN  ?= design.json
+SIM_OUT     ?= build/sim
+SIM_SEED    ?= 1
+SIM_THREADS ?= 4
+
+# Design description
+sim_comma   := ,
+sim_json     = $(shell python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print($(1))")
+SIM_TOP     := $(call sim_json,d['bench']['top'])
+SIM_SOURCES := $(call sim_json,' '.join(d['files'] + d['bench']['files']))
+SIM_PERIOD  := $(call sim_json,d['clocks'][0]['period_ns'])
+SIM_RUNS    := $(call sim_json,' '.join(p.replace('+'$(sim_comma) '').replace(' '$(sim_comma) '$(sim_comma)') for p in d['bench']['plusargs']))
+
+# Kit models of the clock gate cell and the SRAM macro
+SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS  := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+
+# Runs each entry of SIM_RUNS with the command in $(2), logs into $(1).
+# Verilator closes every run with report lines that start with '- ', so they
+# are dropped before the last line is compared with BENCH PASS.
+define sim_all
+	@mkdir -p $(SIM_OUT)/$(1); \
+	failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_OUT)/$(1)/$$(echo $$run | tr / _).log; \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD)"; \
+	  start=$$(date +%s%N); \
+	  $(2) $$args > $$log 2>&1; \
+	  status=$$?; \
+	  time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(sed '/^- /d;/^[[:space:]]*$$/d' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf '%-8s %-32s %8d ms  PASS\n' $(1) $$run $$time; \
+	  else \
+	    printf '%-8s %-32s %8d ms  FAIL  %s\n' $(1) $$run $$time $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+.PHONY: sim-poppy sim-verilator
+
+# Four-state runs, compiled afresh for each run
+sim-poppy:
+	@mkdir -p $(SIM_OUT)/poppy
+	@printf '%s\n' $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_OUT)/poppy/files.f
+	$(call sim_all,poppy,poppy sim -f $(SIM_OUT)/poppy/files.f +define+FUNCTIONAL --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1)
+
+# Two-state runs from a random start, as sign-off builds the bench
+$(SIM_OUT)/verilator/V$(SIM_TOP): $(SIM_SOURCES) $(SIM_DESIGN)
+	@mkdir -p $(SIM_OUT)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(SIM_TOP) \
+	  -Mdir $(SIM_OUT)/verilator -o V$(SIM_TOP) $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_OUT)/verilator.build.log 2>&1 \
+	  || { tail -n 20 $(SIM_OUT)/verilator.build.log; exit 1; }
+
+sim-verilator: $(SIM_OUT)/verilator/V$(SIM_TOP)
+	$(call sim_all,verilator,$(SIM_OUT)/verilator/V$(SIM_TOP) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED))
