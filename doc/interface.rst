@@ -159,14 +159,14 @@ Word     Name               Access  Reset        Fields
                                                  [11:8] mu_g
 1        ``DELAY``          RW      0            [7:0] delay D in samples
 2        ``FILL``           RO      1            [0] fill done (fill count >= D)
-8 - 10   ``H0`` - ``H2``    RW      see below    Direct tap k: [15:0] I, [31:16] Q
-12 - 14  ``G0`` - ``G2``    RW      0            Conjugate tap k: [15:0] I, [31:16] Q
+8 - 9    ``H0`` - ``H1``    RW      see below    Direct tap k: [15:0] I, [31:16] Q
+12 - 13  ``G0`` - ``G1``    RW      0            Conjugate tap k: [15:0] I, [31:16] Q
 =======  =================  ======  ===========  ==============================================
 
-Words 8 to 11 and 12 to 15 hold up to four taps. With three taps, words 11
-and 15 are reserved. ``H1`` resets to 0x00002000 (0.5 in its I part) and every
-other tap to zero, so the two branches of a polarization sum to unity out of
-reset.
+Words 8 to 11 and 12 to 15 hold up to four taps. With two taps, words 10,
+11, 14 and 15 are reserved. ``H1`` resets to 0x00002000 (0.5 in its I part)
+and every other tap to zero, so the two branches of a polarization sum to
+unity out of reset.
 
 A tap read returns bits 23:8 of its two accumulators from one cycle. A tap
 write sets bits 23:8 of both accumulators and clears bits 7:0. Where a tap

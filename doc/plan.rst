@@ -59,7 +59,10 @@ both      ``sram_2p_256x16``,    Wrappers for the SRAM macro, the clock gate
 The partition instances are ``u_branch_h_main``, ``u_branch_h_diversity``,
 ``u_branch_v_main`` and ``u_branch_v_diversity``. The partition has no
 parameter override, so all four copies share one hardened layout. The number
-of taps in each set, ``TAPS``, is a package parameter of 3.
+of taps in each set, ``TAPS``, is a package parameter. It is 2, chosen from
+the first synthesis, because it comes nearest the planned 15,000 cells of a
+partition (the record is in ``runs/``). The RTL, the model and the
+register map also hold for 3 and 4 taps.
 
 2 Number formats
 ================
@@ -216,8 +219,8 @@ completes symbol n = k/2.
 4.3 Widely linear FIR
 ---------------------
 
-The regressor line holds the last three valid samples and shifts when the
-read register is valid. Symbol n uses x[2n], x[2n-1] and x[2n-2]; the line
+The regressor line holds the last TAPS valid samples and shifts when the
+read register is valid. Symbol n uses x[2n] to x[2n-TAPS+1]; the line
 starts at zero after reset.
 
 The filter output of symbol n is
@@ -230,7 +233,7 @@ A = c_I x_I, B = c_Q x_Q, C = c_I x_Q and D = c_Q x_I. A direct tap adds
 set is multiplied in cycle 0, from the read register and the line, with the
 direct coefficients held in cycle 0. The conjugate set is multiplied in cycle
 1, from the line, with the conjugate coefficients held in cycle 1. Both sets
-use the same twelve multipliers. The exact sum S of all products (Q.25) gives
+use the same 4 x TAPS multipliers. The exact sum S of all products (Q.25) gives
 the filter output in cycle 5::
 
    filtered = sat_16(rnd(S, 11))      (I and Q alike)
@@ -307,12 +310,14 @@ symbol and holds through a core reset.
 --------------
 
 The error of symbol n stands in the partition's error port register in cycle
-14. An error in cycle t is paired with the regressors x[2n], x[2n-1],
-x[2n-2] of the symbol whose x[2n] stood in the read register in cycle t-14.
-An error in a cycle with no such symbol is ignored. With the four products
-P1 = e_I x_I, P2 = e_Q x_Q, P3 = e_I x_Q and P4 = e_Q x_I of each tap
-(registered in cycles 15 and 16), the accumulators are written at the end of
-cycle 16 and hold the new values from cycle 17::
+14. An error in cycle t is paired with the regressors x[2n] to
+x[2n-TAPS+1] of the symbol whose x[2n] stood in the read register in cycle t-14.
+An error in a cycle with no such symbol is ignored. Each tap has the four
+products P1 = e_I x_I, P2 = e_Q x_Q, P3 = e_I x_Q and P4 = e_Q x_I, and
+2 x TAPS multipliers form them over two cycles, the first half (counted by
+tap, then P1 to P4) in cycle 14 and the second half in cycle 15. The
+accumulators are written at the end of cycle 16 and hold the new values from
+cycle 17::
 
    h_k: acc_I = sat_24(acc_I + ((P1 + P2) >>> mu_h)),  acc_Q = sat_24(acc_Q + ((P4 - P3) >>> mu_h))
    g_k: acc_I = sat_24(acc_I + ((P1 - P2) >>> mu_g)),  acc_Q = sat_24(acc_Q + ((P3 + P4) >>> mu_g))

@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from coshocton import Combiner, Inputs  # noqa: E402
 from coshocton.fixed import join_complex, rnd, sat, split_complex  # noqa: E402
+from coshocton.lms_update import TAPS as TAP_COUNT  # noqa: E402
 from coshocton.vectors import pack_line  # noqa: E402
 
 # ----------------------------------------------------------------------------
@@ -42,8 +43,8 @@ WINDOWS = (H_MAIN, H_DIVERSITY, V_MAIN, V_DIVERSITY)
 CONTROL = 0x00
 DELAY = 0x04
 FILL = 0x08
-TAP_H = (0x20, 0x24, 0x28)
-TAP_G = (0x30, 0x34, 0x38)
+TAP_H = tuple(0x20 + 4 * k for k in range(TAP_COUNT))
+TAP_G = tuple(0x30 + 4 * k for k in range(TAP_COUNT))
 TAPS = TAP_H + TAP_G
 
 IDENTIFICATION = 0x43445631
@@ -761,8 +762,8 @@ def run_tapwrite(bench):
     aimed = [
         (0, TAP_H[1], tap_word(0x2100, -0x0080)),
         (1, TAP_G[0], tap_word(0x0123, 0x0045)),
-        (2, TAP_H[2], tap_word(-0x0200, 0x0100)),
-        (3, TAP_G[2], tap_word(0x0010, -0x0020)),
+        (2, TAP_H[-1], tap_word(-0x0200, 0x0100)),
+        (3, TAP_G[-1], tap_word(0x0010, -0x0020)),
         (0, TAP_H[0], tap_word(0x0300, 0x0000)),
         (3, TAP_H[1], tap_word(0x1F00, 0x0040)),
     ]
@@ -1220,7 +1221,7 @@ def run_registers(bench):
     for word in range(64):
         bench.write(V_DIVERSITY + 4 * word, 0xFFFFFFFF)
     ones_words = {0: 0xFF3, 1: 0xFF, 2: 0}
-    ones_words.update({word: 0xFFFFFFFF for word in (8, 9, 10, 12, 13, 14)})
+    ones_words.update({offset // 4: 0xFFFFFFFF for offset in TAPS})
     for word in range(64):
         bench.read(V_DIVERSITY + 4 * word, expect=ones_words.get(word, 0))
     bench.write(V_DIVERSITY + CONTROL, 0x880)
@@ -1289,7 +1290,7 @@ def run_registers(bench):
     shadow = {}
     for _ in range(120):
         window = WINDOWS[rng.randrange(4)]
-        word = rng.choice((CONTROL & 0, DELAY, TAP_H[0], TAP_H[2], TAP_G[0], TAP_G[2]))
+        word = rng.choice((CONTROL & 0, DELAY, TAP_H[0], TAP_H[-1], TAP_G[0], TAP_G[-1]))
         if rng.random() < 0.5:
             value = rng.getrandbits(32)
             if word == CONTROL:

@@ -5,7 +5,7 @@
 package coshocton_pkg;
 
   // Filter size
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
 
   // Word widths
   localparam int SAMPLE_WIDTH   = 12;

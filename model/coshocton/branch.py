@@ -7,7 +7,7 @@ from .branch_config import BranchConfig
 from .branch_input import BranchInput
 from .delay_buffer import DelayBuffer
 from .fixed import split_complex
-from .lms_update import LmsUpdate
+from .lms_update import TAPS, LmsUpdate
 from .widely_linear_fir import WidelyLinearFir
 
 
@@ -39,7 +39,7 @@ class Branch:
         read_sample = split_complex(buffer.read_data, 12)
         regressors = None
         if read_valid and read_even:
-            regressors = (read_sample, self.fir.line[0], self.fir.line[1])
+            regressors = (read_sample,) + tuple(self.fir.line[:TAPS - 1])
         direct = self.lms.direct()
         conjugate = self.lms.conjugate()
 

@@ -3,6 +3,8 @@
 # Partition configuration registers and tap access
 # ----------------------------------------------------------------------------
 
+from .lms_update import TAPS
+
 CONTROL_MASK = 0x00000FF3
 CONTROL_RESET = 0x00000880
 DELAY_MASK = 0xFF
@@ -10,8 +12,8 @@ DELAY_MASK = 0xFF
 WORD_CONTROL = 0
 WORD_DELAY = 1
 WORD_FILL = 2
-DIRECT_WORDS = (8, 9, 10)
-CONJUGATE_WORDS = (12, 13, 14)
+DIRECT_WORDS = tuple(range(8, 8 + TAPS))
+CONJUGATE_WORDS = tuple(range(12, 12 + TAPS))
 
 
 class BranchConfig:

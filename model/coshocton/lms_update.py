@@ -5,7 +5,7 @@
 
 from .fixed import sat, split_complex, to_signed
 
-TAPS = 3
+TAPS = 2
 ERROR_LATENCY = 14
 HALF = 0x2000 << 8
 
@@ -22,10 +22,11 @@ class LmsUpdate:
         self.collisions = []
 
     def reset_taps(self):
-        self.direct_real = [0, HALF, 0]
-        self.direct_imag = [0, 0, 0]
-        self.conjugate_real = [0, 0, 0]
-        self.conjugate_imag = [0, 0, 0]
+        self.direct_real = [0] * TAPS
+        self.direct_real[1] = HALF
+        self.direct_imag = [0] * TAPS
+        self.conjugate_real = [0] * TAPS
+        self.conjugate_imag = [0] * TAPS
 
     def direct(self):
         return [(self.direct_real[k] >> 8, self.direct_imag[k] >> 8) for k in range(TAPS)]

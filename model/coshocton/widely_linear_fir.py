@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 from .fixed import join_complex, rnd, sat
+from .lms_update import TAPS
 
 
 def direct_products(coefficients, samples):
@@ -34,7 +35,7 @@ def conjugate_products(coefficients, samples):
 
 class WidelyLinearFir:
     def __init__(self):
-        self.line = [(0, 0)] * 3
+        self.line = [(0, 0)] * TAPS
         # stages 1 to 4 of a symbol, None where empty
         self.stages = [None] * 4
         self.filtered_valid = 0
@@ -42,7 +43,7 @@ class WidelyLinearFir:
 
     def step(self, reset, read_valid, read_even, read_sample, direct, conjugate):
         if reset:
-            self.line = [(0, 0)] * 3
+            self.line = [(0, 0)] * TAPS
             self.stages = [None] * 4
             self.filtered_valid = 0
             return
@@ -67,10 +68,10 @@ class WidelyLinearFir:
         # direct set, from the read register and the line in cycle 0
         entry = None
         if read_valid and read_even:
-            samples = (read_sample, self.line[0], self.line[1])
+            samples = (read_sample,) + tuple(self.line[:TAPS - 1])
             entry = direct_products(direct, samples)
 
         self.stages = [entry, second, self.stages[1], self.stages[2]]
 
         if read_valid:
-            self.line = [read_sample, self.line[0], self.line[1]]
+            self.line = [read_sample] + self.line[:TAPS - 1]
