@@ -1,0 +1,51 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst
+.. Table of layout runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner for setup and at the fast corner for hold, from the
+flow's own timer unless the stage column says sign-off. Area is the
+standard-cell and macro area of the level. A dash means the figure does not
+exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS ns
+     - TNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - 01
+     - branch
+     - 0591666
+     - Synthesis, 2 to 4 taps
+     - see record
+     - -
+     - -
+     - -
+     - -
+     - see record
+     - ``01-first-synthesis.rst``
+   * - 02
+     - branch
+     - 6e6c229
+     - Placement, 3 taps
+     - +0.262
+     - 0
+     - -0.27 (ideal clock)
+     - -
+     - -
+     - 456,117
+     - ``02-branch-placement.rst``
