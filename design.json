@@ -71,7 +71,8 @@
       "+test=lone",
       "+test=registers",
       "+test=orders",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=overload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,7 +60,8 @@
       "+test=lone",
       "+test=registers",
       "+test=orders",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=overload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,6 +46,7 @@ FILL = 0x08
 TAP_H = tuple(0x20 + 4 * k for k in range(TAP_COUNT))
 TAP_G = tuple(0x30 + 4 * k for k in range(TAP_COUNT))
 TAPS = TAP_H + TAP_G
+RESERVED_TAPS = tuple(group + 4 * k for group in (0x20, 0x30) for k in range(TAP_COUNT, 4))
 
 IDENTIFICATION = 0x43445631
 OKAY = 0
@@ -611,8 +612,9 @@ def run_adapt(bench):
     bench.start()
 
     # known start, different from reset
-    start = [tap_word(0, 0), tap_word(0x1E00, 0x0100), tap_word(0, 0),
-             tap_word(0x0040, 0), tap_word(0, 0), tap_word(0, -0x0040)]
+    direct = [tap_word(0, 0), tap_word(0x1E00, 0x0100), tap_word(0, 0), tap_word(0, 0)]
+    conjugate = [tap_word(0x0040, 0), tap_word(0, 0), tap_word(0, -0x0040), tap_word(0, 0)]
+    start = direct[:TAP_COUNT] + conjugate[:TAP_COUNT]
     for window in WINDOWS:
         for offset, word in zip(TAPS, start):
             bench.write(window + offset, word)
@@ -644,7 +646,7 @@ def run_adapt(bench):
     for window in WINDOWS:
         taps = ", ".join("%d%+dj" % signed_tap(word) for word in final[window])
         bench.note(f"0x{window:03x}: {taps}")
-    image = max(abs(part) for window in WINDOWS for word in final[window][3:]
+    image = max(abs(part) for window in WINDOWS for word in final[window][TAP_COUNT:]
                 for part in signed_tap(word))
     if image < 400 or mse_db(history[-1][0]) > -30 or mse_db(history[-1][1]) > -25:
         raise ModelError("adaptation did not converge")
@@ -734,6 +736,18 @@ def run_delay(bench):
     bench.write(V_DIVERSITY + DELAY, 2)
     bench.run(400)
     bench.note(f"restored mse v {mse_db(bench.value(V_MSE)):6.1f} dB")
+
+    # a delay of one on every branch, at full rate and then in bursts
+    for window in WINDOWS:
+        bench.write(window + DELAY, 1)
+    for window in WINDOWS:
+        bench.read(window + FILL, expect=1)
+    bench.run(200)
+    bench.traffic("random", "random", probability=0.6)
+    bench.run(300)
+    for window in WINDOWS:
+        bench.read(window + DELAY, expect=1)
+    bench.traffic("full", "full")
     bench.run(40)
 
 
@@ -802,8 +816,8 @@ def run_tapwrite(bench):
         for offset, word in zip(TAPS, words):
             bench.write(window + offset, word)
         read_taps(bench, window, expect=words)
-        bench.read(window + 0x2C, expect=0)
-        bench.read(window + 0x3C, expect=0)
+        for offset in RESERVED_TAPS:
+            bench.read(window + offset, expect=0)
     bench.run(40)
 
 
@@ -934,6 +948,15 @@ def run_core_reset(bench):
     assert_rst_n(bench.cycle + 10, 40)
     bench.run(300)
     check_defaults()
+
+    # reset while the streams pause, so the regressor lines must restart from zero
+    bench.traffic("off", "off")
+    bench.run(30)
+    assert_rst_n(bench.cycle + 4, 6)
+    bench.run(30)
+    bench.traffic("full", "full")
+    bench.resync(bench.cycle)
+    bench.run(200)
     bench.run(40)
 
 
@@ -1378,6 +1401,59 @@ def run_gaps(bench):
         raise ModelError("gaps: adaptation failing")
 
 
+def run_overload(bench):
+    """Full-scale samples, extreme taps and step sizes: saturation in both directions."""
+    h = PolarizationSource(
+        seed=1101, order=1, noise=0.03, carrier=(1, 5000), scale=1.9,
+        main=BranchChannel([(1.0, 0.10)], beta=(0.10, 0.05)),
+        diversity=BranchChannel([(0.90, -0.20)], alpha=(1.0, 0.10), beta=(-0.10, 0.10)),
+    )
+    v = PolarizationSource(
+        seed=1102, order=0, noise=0.03, carrier=(-1, 7000), scale=1.9,
+        main=BranchChannel([(0.95, -0.15)], beta=(0.05, -0.10)),
+        diversity=BranchChannel([(1.0, 0.05)], alpha=(0.95, -0.10), beta=(0.10, 0.05)),
+    )
+    bench.sources = [h, v]
+    bench.start()
+    bench.write(H_CONTROL, polarization_control(1, 0, 4, 6))
+    bench.write(V_CONTROL, polarization_control(5, 0, 4, 6))
+
+    # taps near both ends of their range drive every filter output into its limits
+    extremes = [tap_word(0x7FFF, 0x7FFF), tap_word(-0x8000, 0x6000), tap_word(0x5000, -0x8000),
+                tap_word(-0x7000, -0x7000)]
+    for branch, window in enumerate(WINDOWS):
+        words = extremes[branch:] + extremes[:branch]
+        for offset, word in zip(TAPS, words + words):
+            bench.write(window + offset, word)
+    bench.traffic("full", "full")
+    bench.run(400)
+
+    # step size zero throws every accumulator part against both rails
+    bench.write(H_CONTROL, polarization_control(1, 1, 0, 0))
+    bench.write(V_CONTROL, polarization_control(2, 1, 1, 0))
+    for window in WINDOWS:
+        bench.write(window + CONTROL, branch_control(1, 1, 0, 0))
+    for _ in range(4):
+        bench.run(300)
+        for window in WINDOWS:
+            read_taps(bench, window)
+        bench.read(H_PHASE)
+        bench.read(V_PHASE)
+
+    # finer steps with bursty samples, then the frozen taps read back
+    for window in WINDOWS:
+        bench.write(window + CONTROL, branch_control(1, 1, 3, 2))
+    bench.traffic("random", "random", probability=0.7)
+    bench.run(600)
+    for window in WINDOWS:
+        bench.write(window + CONTROL, branch_control(0, 0, 3, 2))
+    for window in WINDOWS:
+        read_taps(bench, window)
+    bench.read(H_MSE)
+    bench.read(V_MSE)
+    bench.run(40)
+
+
 RUNS = {
     "workload": run_workload,
     "adapt": run_adapt,
@@ -1389,6 +1465,7 @@ RUNS = {
     "registers": run_registers,
     "orders": run_orders,
     "gaps": run_gaps,
+    "overload": run_overload,
 }
 
 # ----------------------------------------------------------------------------
