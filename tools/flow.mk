@@ -9,7 +9,10 @@ EQUIVALENCE = eqcheck
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(BUILD)/synth/$(DESIGN).v: $(VERILOG_FILES) $(wildcard $(RTL_LIBRARY_DIR)/*.sv) $(SDC_FILES) tools/synth.tcl
+$(eval $(call stamp_rule,synth,$(VERILOG_FILES) $(wildcard $(RTL_LIBRARY_DIR)/*.sv) $(SDC_FILES) \
+  $(DESIGN_CONFIG) tools/synth.tcl))
+
+$(BUILD)/synth/$(DESIGN).v: $(call stamp,synth)
 	mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_LEF_FILES="$(LEF_FILES)" \
 	  THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(BUILD)/synth/synth.log
@@ -21,22 +24,71 @@ $(BUILD)/synth/$(DESIGN).v: $(VERILOG_FILES) $(wildcard $(RTL_LIBRARY_DIR)/*.sv)
 # netlist: its own synthesis is skipped by putting the netlist and the SDC
 # in its results folder, and each call runs its steps without date checks.
 ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN)/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   WORK_HOME=$(abspath $(BUILD))/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS)
 
-LAYOUT_SCRIPTS = $(filter-out %/picture.tcl,$(wildcard flow/$(DESIGN)/*.tcl flow/common/*.tcl))
-
-$(BUILD)/floorplan/floorplan.def: $(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(DESIGN_CONFIG) $(LAYOUT_SCRIPTS)
+$(BUILD)/floorplan/floorplan.def: $(BUILD)/synth/$(DESIGN).v $(call stamp,floorplan)
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/synth/$(DESIGN).v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
-$(BUILD)/place/placed.def: $(BUILD)/floorplan/floorplan.def
+$(BUILD)/place/placed.def: $(BUILD)/floorplan/floorplan.def $(call stamp,place)
 	$(ORFS) do-place
 
 $(BUILD)/place/placed.v: $(BUILD)/place/placed.def
+
+$(BUILD)/cts/cts.def: $(BUILD)/place/placed.def $(call stamp,cts)
+	$(ORFS) do-cts
+
+$(BUILD)/grt/timing.txt: $(BUILD)/cts/cts.def $(call stamp,grt)
+	$(ORFS) do-5_1_grt
+
+# The last NUM_CORES on the command line counts.
+$(BUILD)/route/routed.def: $(BUILD)/grt/timing.txt $(call stamp,route)
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(BUILD)/route/drc.rpt
+
+$(FINAL)/final.def: $(BUILD)/route/routed.def $(call stamp,finish)
+	$(ORFS) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/final.def
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL)/final.odb
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/stream.gds
+
+$(FINAL)/final.v $(FINAL)/stream.gds $(FINAL)/final.odb $(VIEW_CORNERS:%=$(FINAL)/%.spef): $(FINAL)/final.def
+
+# ----------------------------------------------------------------------------
+# Timing views and abstract
+# ----------------------------------------------------------------------------
+# One session for each corner, with that corner's libraries alone.
+LIB_FILES_slow = $(SLOW_LIB_FILES)
+LIB_FILES_typ  = $(TYP_LIB_FILES)
+LIB_FILES_fast = $(FAST_LIB_FILES)
+
+VIEW = DESIGN_NAME=$(DESIGN_NAME) VIEW_SDC=$(abspath $(VIEW_SDC)) $(LAYOUT) -exit $(COMMON)/abstract.tcl
+
+$(BUILD)/views/$(DESIGN).lef: $(FINAL)/final.odb $(call stamp,views)
+	mkdir -p $(@D)
+	VIEW_DATABASE=$< VIEW_LIBERTY="$(SLOW_LIB_FILES)" VIEW_LEF_FILE=$@ $(VIEW) 2>&1 | tee $(@D)/lef.log
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(FINAL)/final.odb $(FINAL)/%.spef $(VIEW_SDC)
+	mkdir -p $(@D)
+	VIEW_DATABASE=$< VIEW_LIBERTY="$(LIB_FILES_$*)" VIEW_PARASITICS=$(FINAL)/$*.spef VIEW_CORNER=$* \
+	  VIEW_LIBERTY_FILE=$@ $(VIEW) 2>&1 | tee $(@D)/$*.log
+
+# Early views from the clock tree stage, on placement parasitics
+$(BUILD)/views_early/$(DESIGN).lef: $(BUILD)/cts/cts.def $(call stamp,views)
+	mkdir -p $(@D)
+	VIEW_DATABASE=$(ORFS_RESULTS)/4_cts.odb VIEW_LIBERTY="$(SLOW_LIB_FILES)" VIEW_LEF_FILE=$@ \
+	  $(VIEW) 2>&1 | tee $(@D)/lef.log
+
+$(BUILD)/views_early/$(DESIGN)_%.lib: $(BUILD)/cts/cts.def $(VIEW_SDC)
+	mkdir -p $(@D)
+	VIEW_DATABASE=$(ORFS_RESULTS)/4_cts.odb VIEW_LIBERTY="$(LIB_FILES_$*)" VIEW_CORNER=$* \
+	  VIEW_LIBERTY_FILE=$@ $(VIEW) 2>&1 | tee $(@D)/$*.log
 
 # ----------------------------------------------------------------------------
 # Equivalence
