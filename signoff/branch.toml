@@ -51,6 +51,14 @@ driver     = "sg13g2_buf_4"
 load_ff    = 10
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass, and test_mode is kept as a port so that all levels share one scan interface"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
