@@ -14,8 +14,8 @@ The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it. A second
 reading of the plan added three cases on resets. Every case below held for
 the plan as it then stood and was fixed in the specification. The last column
-names the test or run that covers it. Where that test has not yet been run on
-the design, the status says so.
+names the test or run that covers it. Each was run on the design as it
+stands, and the runs are listed in ``runs/``.
 
 2 Findings
 ==========
@@ -38,8 +38,9 @@ The findings are listed in the following table.
      - Serious
      - Both tap sets are updated in one cycle from the same four products of
        each tap, and the loop is counted from x[2n-1]. It is 18 cycles.
-     - Loop-latency script on RTL and on the final netlist (not built yet).
-       The ``adapt`` bench run checks the update timing cycle by cycle.
+     - ``scripts/loop_latency.py``: 18 cycles on RTL and on the partition's
+       netlist. The ``adapt`` bench run checks the update timing cycle by
+       cycle.
    * - 2
      - A repeater register added later on an error broadcast pairs e[n] with
        x[2n+1], x[2n] and x[2n-1] inside the hardened partition, and the
@@ -48,7 +49,7 @@ The findings are listed in the following table.
      - The top's loop stages are fixed before the partition is hardened.
        Flat timing on the loop is closed by placement and buffering only.
      - ``adapt`` bench run (taps converge to the model's taps and are read
-       back); flat timing across both levels (not run yet).
+       back); ``scripts/flat_timing.tcl`` across both levels.
    * - 3
      - One set of clocks and port prefixes for both levels: ``aclk`` and
        ``rx_*`` match nothing in the partition, and the partition's own
@@ -80,7 +81,7 @@ The findings are listed in the following table.
      - Moderate
      - Only data and configuration ports are registered at the partition
        pin.
-     - Scan shift simulation through every chain (not built yet).
+     - ``scripts/scan_shift.py`` through every chain of both levels.
    * - 7
      - 16 um\ :sup:`2` a cell underestimated the partition, which would have
        started at 58.7% instead of 54%.
@@ -93,8 +94,8 @@ The findings are listed in the following table.
      - Moderate
      - A channel of about 60 um between the SRAMs holds standard-cell rows,
        with the upper SRAM's read registers and drivers in it.
-     - Floorplan check script (rows in the channel) and the electrical
-       check of the routed partition (not run yet).
+     - ``scripts/check_floorplan.py`` (rows in the channel) and the
+       electrical check of the partition's sign-off.
    * - 9
      - A core reset seen by the slave only at the ``aclk`` edge after the
        register file entered reset, and a one-cycle ``rst_n`` pulse that no
@@ -112,8 +113,8 @@ The findings are listed in the following table.
      - Serious
      - Every reset acts through the D input of its flops, so assertion is an
        ordinary timed path. No flop has a clear pin driven by logic.
-     - Sign-off timing in ``func``; the netlist check that every flop's
-       clear pin is tied inactive (not built yet).
+     - Sign-off timing in ``func``; ``scripts/check_reset_pins.py`` on the
+       netlists of both levels.
    * - 11
      - After ``aresetn`` alone, a window read from before the reset returned
        its data as the answer to a new read.

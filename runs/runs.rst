@@ -49,3 +49,14 @@ exist at that stage.
      - -
      - 456,117
      - ``02-branch-placement.rst``
+   * - 03
+     - branch
+     - 60e55f9
+     - Sign-off, SIGNOFF PASS
+     - +0.358
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 252,637 + 115,041
+     - ``03-branch-route-signoff.rst``
