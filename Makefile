@@ -1,16 +1,19 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Physical flow of the hardened partition
+# Build, checks and sign-off of both levels
 # ----------------------------------------------------------------------------
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-DESIGN   ?= branch
-THREADS  ?= 4
-BUILD    := build/$(DESIGN)
-OPENROAD ?= openroad
-PYTHON   ?= python3
+DESIGN        ?= branch
+THREADS       ?= 4
+ROUTE_THREADS ?= $(THREADS)
+BUILD         := build/$(DESIGN)
+OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
+PYTHON        ?= python3
+MACRO_ORIENT  ?= R0
 
 FLOW_HOME     ?= /opt/orfs/flow
 DESIGN_CONFIG := $(CURDIR)/flow/$(DESIGN)/config.mk
@@ -20,40 +23,135 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 SDC_FILES = $(wildcard $(dir $(SDC_FILE))*.sdc)
 
+FINAL        = $(BUILD)/final
+FINAL_FILES  = $(FINAL)/final.gds $(FINAL)/final.def $(FINAL)/final.v \
+               $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(corner).spef)
+VIEW_CORNERS = slow typ fast
+VIEW_FILES   = $(BUILD)/views/$(DESIGN).lef $(VIEW_CORNERS:%=$(BUILD)/views/$(DESIGN)_%.lib)
+EARLY_FILES  = $(BUILD)/views_early/$(DESIGN).lef $(CORNERS:%=$(BUILD)/views_early/$(DESIGN)_%.lib)
+VIEW_SDC     = $(BUILD)/views_sdc/$(notdir $(SDC_FILE))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan place check early cts route finish gds clean
-all: floorplan place check equivalence
+.PHONY: all synth floorplan place cts grt route finish views views_early check gate early \
+        level-signoff signoff ci own-checks clean
+all: finish views check equivalence
 
-synth:     $(BUILD)/synth/$(DESIGN).v
-floorplan: $(BUILD)/floorplan/floorplan.png
-place:     $(BUILD)/place/placed.png
-check:     $(BUILD)/place/check.txt
+synth:       $(BUILD)/synth/$(DESIGN).v
+floorplan:   $(BUILD)/floorplan/floorplan.png
+place:       $(BUILD)/place/placed.png
+cts:         $(BUILD)/cts/cts.png
+grt:         $(BUILD)/grt/timing.txt
+route:       $(BUILD)/route/routed.png
+finish:      $(FINAL_FILES) $(FINAL)/final.png
+views:       $(VIEW_FILES)
+views_early: $(EARLY_FILES)
+check:       $(BUILD)/place/check.txt
 
-cts route finish gds:
-	@echo "$@: not built yet; the flow ends at placement."
-	@false
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# Each stage is done again when the contents of its own sources change, and
+# when the stage before it is done again.
+include flow/common/stamp.mk
+
+HELPERS = $(COMMON)/export.tcl $(COMMON)/scan.tcl $(COMMON)/timing_report.tcl
+
+$(eval $(call stamp_rule,floorplan,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(PRE_FLOORPLAN_TCL) \
+  $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) \
+  $(PDN_TCL) $(POST_PDN_TCL)))
+$(eval $(call stamp_rule,place,$(DESIGN_CONFIG) $(HELPERS) $(PRE_IO_PLACEMENT_TCL) \
+  $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)))
+$(eval $(call stamp_rule,cts,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL)))
+$(eval $(call stamp_rule,grt,$(DESIGN_CONFIG) $(HELPERS) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
+$(eval $(call stamp_rule,route,$(DESIGN_CONFIG) $(HELPERS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)))
+$(eval $(call stamp_rule,finish,$(DESIGN_CONFIG) $(HELPERS) $(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py))
+$(eval $(call stamp_rule,views,$(SDC_FILES) $(COMMON)/abstract.tcl))
+$(eval $(call stamp_rule,check,$(DESIGN_CONFIG) scripts/check_floorplan.py))
 
 include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Layout for the top
+# ----------------------------------------------------------------------------
+# Pin shapes are copied onto the drawn metal, where the top's wires meet
+# them.
+$(FINAL)/final.gds: $(FINAL)/stream.gds $(call stamp,finish)
+	$(KLAYOUT) -zz -rd input=$< -rd output=$@ -rd pin_datatype=$(GDS_PIN_DATATYPE) \
+	  -rd drawing_datatype=$(GDS_DRAWING_DATATYPE) -r $(COMMON)/gds_pins.py
+
+# Timing views are written without driving cells on the inputs.
+$(VIEW_SDC): $(call stamp,views)
+	mkdir -p $(@D)
+	for sdc in $(SDC_FILES); do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 %.png: %.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
-	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
+	  $(OPENROAD) -no_init -exit $(COMMON)/picture.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-$(BUILD)/place/check.txt: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def scripts/check_floorplan.py
+$(BUILD)/place/check.txt: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def $(call stamp,check)
 	$(PYTHON) scripts/check_floorplan.py --config $(DESIGN_CONFIG) \
 	  --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/place/placed.def \
 	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) $(LEF_FILES) | tee $@
 
+# Constraints that match nothing, unconstrained endpoints, illegal macros
+# and unconnected supply pins stop the flow after placement.
+gate: $(BUILD)/place/placed.def
+	for sdc in constraints/$(DESIGN)/func.sdc constraints/$(DESIGN)/shift.sdc; do \
+	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIB_FILES)" DEF_FILE=$< MODE_SDC=$$sdc \
+	  MACRO_ORIENT=$(MACRO_ORIENT) $(OPENROAD) -no_init -exit $(COMMON)/place_gate.tcl \
+	  > $(BUILD)/place/gate_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
+	  grep '^GATE' $(BUILD)/place/gate_$$(basename $$sdc .sdc).log; \
+	  [ $$status = 0 ] || exit 1; \
+	done
+
 early: $(BUILD)/place/placed.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/early
 
+# The whole run of a level writes to build/signoff/NAME, where the top's
+# check of its partition finds it.
+level-signoff: $(FINAL_FILES) $(VIEW_FILES)
+	signoff run signoff/$(DESIGN).toml
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/early
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt \
+	  $(BUILD)/route $(FINAL) $(BUILD)/views $(BUILD)/views_sdc $(BUILD)/equivalence \
+	  $(BUILD)/equivalence_final $(BUILD)/early $(STAMP_DIR)
+include tools/top.mk
+
+# ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
+CI_OUT         = build/ci
+
+# The test command of CI. The top is checked early on its netlist with the
+# partitions as black boxes, since the partitions are only placed here.
+ci:
+	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/combiner
+	signoff run signoff/branch.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/branch
+	$(MAKE) DESIGN=branch place gate check equivalence_place
+	signoff run signoff/branch.toml --early build/branch/place/placed.def --out $(CI_OUT)/branch_early
+	$(MAKE) -f tools/checks.mk checks-netlists reset-pins
+	signoff run signoff/combiner.toml --early build/checks/netlist/combiner.v --out $(CI_OUT)/combiner_early
+
+# Every level from a clean checkout to GDS, its whole sign-off run, then the
+# project's own checks on the final netlists.
+signoff:
+	$(MAKE) DESIGN=branch all gate level-signoff
+	$(MAKE) DESIGN=combiner all gate level-signoff
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) -f tools/sim.mk sim-poppy
+	$(MAKE) -f tools/checks.mk checks LOOP_SOURCES="$(LEVEL_NETLISTS)" \
+	  RESET_SOURCES="$(LEVEL_NETLISTS)" RESET_PIN_NETLISTS="$(LEVEL_NETLISTS)"
+	$(MAKE) -f tools/scan.mk scan-shift
+	$(MAKE) -f tools/flat.mk flat-timing

@@ -223,4 +223,7 @@ proc scan_stitch { chains in_prefix out_prefix } {
     chain_tail "${out_prefix}\[$chain\]" $previous
     utl::info FLW 903 "Scan chain $chain holds [llength $stripe] flops."
   }
+
+  # Port buffers join the supply nets
+  global_connect
 }
