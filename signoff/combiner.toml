@@ -8,13 +8,15 @@ design  = "design.json"
 # Both clocks come from one source with rising edges together.
 related_clocks = [["clk", "aclk"]]
 
-# Views of the hardened partition, from its own build
+# Views of the hardened partition from its own build, and the layout to
+# judge (an earlier stage by -D layout=route/routed, say)
 [vars]
 branch_views = "build/branch/views"
+layout       = "final/final"
 
 [files]
 synth = "build/combiner/synth/combiner.v"
-def   = "build/combiner/final/final.def"
+def   = "build/combiner/$layout.def"
 gds   = "build/combiner/final/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -27,6 +29,14 @@ sdc  = ["constraints/combiner/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/combiner/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core for over an hour on this die, and a
+# release of this size leaves them out too.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -63,19 +73,28 @@ driver     = "sg13g2_buf_4"
 load_ff    = 10
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "address bits 1:0 and the write strobes are ignored, since every access writes or reads a whole word"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the only responses are OKAY (0) and SLVERR (2)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# The crossing search skips shift, where the flops only shift and test_mode
+# passes each reset port around its synchronizer, so only func has an entry.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each into a two-stage synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "test_mode passes each reset port around its synchronizer, and the tester holds it steady while it shifts"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -9,9 +9,10 @@ set aclk_period [expr {2 * $clk_period}]
 # Port budgets
 # The abutting demodulator gets 2.9 ns outside the stream ports and the AXI
 # fabric 8.0 ns. The tester gets 40% of the period outside the scan ports.
-set stream_delay 2.9
-set fabric_delay 8.0
-set tester_delay [expr {0.4 * $clk_period}]
+set stream_delay        2.9
+set fabric_delay        8.0
+set tester_delay        [expr {0.4 * $clk_period}]
+set tester_fabric_delay [expr {0.4 * $aclk_period}]
 
 # Sibling files
 # The flow reads a copy of this file from its results folder, so the

@@ -28,15 +28,16 @@ set_output_delay {*}$fabric -max $fabric_delay $axi_outputs
 set_output_delay {*}$fabric -min 0.0           $axi_outputs
 
 # Scan chains
-# Chains 0 to 22 are clocked by clk and chain 23 by aclk.
-set_input_delay  {*}$core   -max $tester_delay [get_ports {scan_in[22:0]}]
-set_input_delay  {*}$core   -min 0.0           [get_ports {scan_in[22:0]}]
-set_output_delay {*}$core   -max $tester_delay [get_ports {scan_out[22:0]}]
-set_output_delay {*}$core   -min 0.0           [get_ports {scan_out[22:0]}]
-set_input_delay  {*}$fabric -max $tester_delay [get_ports {scan_in[23]}]
-set_input_delay  {*}$fabric -min 0.0           [get_ports {scan_in[23]}]
-set_output_delay {*}$fabric -max $tester_delay [get_ports {scan_out[23]}]
-set_output_delay {*}$fabric -min 0.0           [get_ports {scan_out[23]}]
+# Chains 0 to 22 are clocked by clk and chain 23 by aclk, and the tester
+# takes 40% of its own chain's period.
+set_input_delay  {*}$core   -max $tester_delay        [get_ports {scan_in[22:0]}]
+set_input_delay  {*}$core   -min 0.0                  [get_ports {scan_in[22:0]}]
+set_output_delay {*}$core   -max $tester_delay        [get_ports {scan_out[22:0]}]
+set_output_delay {*}$core   -min 0.0                  [get_ports {scan_out[22:0]}]
+set_input_delay  {*}$fabric -max $tester_fabric_delay [get_ports {scan_in[23]}]
+set_input_delay  {*}$fabric -min 0.0                  [get_ports {scan_in[23]}]
+set_output_delay {*}$fabric -max $tester_fabric_delay [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric -min 0.0                  [get_ports {scan_out[23]}]
 
 # Reset ports
 # rst_n and aresetn are asynchronous and each enters a synchronizer of its

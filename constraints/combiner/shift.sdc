@@ -9,9 +9,10 @@ set aclk_period 40.0
 # Port budgets
 # The tester drives every port in shift and gets 40% of the period outside
 # each of them.
-set stream_delay [expr {0.4 * $clk_period}]
-set fabric_delay [expr {0.4 * $aclk_period}]
-set tester_delay [expr {0.4 * $clk_period}]
+set stream_delay        [expr {0.4 * $clk_period}]
+set fabric_delay        [expr {0.4 * $aclk_period}]
+set tester_delay        [expr {0.4 * $clk_period}]
+set tester_fabric_delay [expr {0.4 * $aclk_period}]
 
 # Sibling files
 # The flow reads a copy of this file from its results folder, so the

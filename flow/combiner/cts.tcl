@@ -1,13 +1,86 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Port budgets read again once the tree is built
+# aclk matched to clk, budgets read again, timing repaired
 # ----------------------------------------------------------------------------
-# The port delays count from the mean clock arrival at the registers, which
-# only the built tree gives, so the constraints are read again before the
-# repair that the flow's own step skips.
-set ::clock_tree_built 1
-read_sdc $::env(COMBINER_SDC)
+source $::env(PROJECT_DIR)/flow/common/export.tcl
+source $::env(PROJECT_DIR)/flow/common/timing_report.tcl
 
+# Port budgets
+# The port delays count from the mean clock arrival at the registers, which
+# is known only once the tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# aclk matched to clk
+# The AXI slave and the register file exchange data every cycle with no
+# synchronizer, so the smaller aclk tree is delayed at its root until its
+# registers see the edge when the clk registers do. Each stage takes the
+# slowest delay cell that does not overshoot.
+proc aclk_lag { } {
+  expr { [mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] }
+}
+
+proc delay_aclk { cell name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm aclk]
+  set x [expr { double([[$port getBBox] xMin]) / $dbu }]
+  set y [expr { double([[$block getCoreArea] yMin]) / $dbu + 2.0 }]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $cell \
+    -buffer_name $name -net_name ${name}_net -location [list $x $y]
+  set_dont_touch [get_cells $name]
+  detailed_placement
+  estimate_parasitics -placement
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+set tolerance 0.04
+for { set stage 1 } { $stage <= 12 && [aclk_lag] > $tolerance } { incr stage } {
+  set lag [aclk_lag]
+  set placed 0
+  foreach cell { sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 } {
+    begin_trial
+    delay_aclk $cell aclk_delay_$stage
+    if { [aclk_lag] > -$tolerance } {
+      end_trial -keep
+      set placed 1
+      break
+    }
+    end_trial -undo
+  }
+  utl::info FLW 980 [format "aclk stage %d: clk lagged %.3f ns, now %.3f ns." $stage $lag [aclk_lag]]
+  if { !$placed } {
+    break
+  }
+}
+
+# Spread of each clock's arrivals at its registers
+foreach clock { clk aclk } {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [list [get_property $pin arrival_max] [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set count [llength $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr { $sum + [lindex $arrival 0] }]
+  }
+  utl::info FLW 981 [format "%s at %d registers: mean %.3f ns, 90%% within %.3f to %.3f ns." \
+    $clock $count [expr { $sum / $count }] [lindex $arrivals [expr { $count / 20 }] 0] \
+    [lindex $arrivals [expr { $count * 19 / 20 }] 0]]
+  utl::info FLW 982 [format "%s earliest %.3f ns at %s, latest %.3f ns at %s." $clock \
+    {*}[lindex $arrivals 0] {*}[lindex $arrivals end]]
+}
+
+# Setup and hold at both corners
 repair_timing_helper
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+export_stage cts cts
+timing_report cts "Clock tree, placement parasitics"

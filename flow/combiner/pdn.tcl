@@ -22,6 +22,11 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -spacing 15.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
+# Ring in the die margin
+# The TopMetal2 straps over the partitions cross no strap of the strip, so
+# the ring's TopMetal1 sides join every TopMetal2 strap into one grid.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 3.0 -spacings 2.0 -core_offsets 1.5
+
 # Partition grid
 # Vias alone join each partition's TopMetal1 supply pins to the TopMetal2
 # straps that cross it.

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # pins.tcl
-# Top pins along the south edge in the demodulator's order
+# South-edge pins in the demodulator's order
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

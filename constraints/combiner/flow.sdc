@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# flow.sdc
+# Top constraints for layout, both modes at once
+# ----------------------------------------------------------------------------
+
+set clk_period  7.272
+set aclk_period [expr {2 * $clk_period}]
+
+# Port budgets
+set stream_delay        2.9
+set fabric_delay        8.0
+set tester_delay        [expr {0.4 * $clk_period}]
+set tester_fabric_delay [expr {0.4 * $aclk_period}]
+
+# Sibling files
+# The flow reads a copy of this file from its results folder, so the
+# siblings are then looked up beside the original SDC_FILE.
+set constraint_folder [file dirname [info script]]
+if {![file exists [file join $constraint_folder clocks.sdc]] && [info exists ::env(SDC_FILE)]} {
+  set constraint_folder [file dirname $::env(SDC_FILE)]
+}
+
+source [file join $constraint_folder clocks.sdc]
+
+# Test controls
+# Layout leaves test_mode and scan_en free, so that the shift paths get
+# their hold repair and scan_en its buffer tree. The sign-off modes hold
+# both by case analysis.
+
+source [file join $constraint_folder ports.sdc]
+
+# Scan enable and test mode
+# Both reach flops, clock gates and the partitions, so they are timed like
+# the scan ports and their buffer trees are built for that budget.
+set_input_delay  {*}$core -max $tester_delay [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0.0           [get_ports {scan_en test_mode}]
