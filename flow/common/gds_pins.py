@@ -20,5 +20,8 @@ for index in list(layout.layer_indexes()):
     top.shapes(layout.layer(info.layer, int(drawing_datatype))).insert(pins)
     copied += pins.count()
 
-layout.write(output)
+# No timestamps, so an unchanged layout streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print("gds_pins.py: copied %d pin shapes of %s to datatype %s" % (copied, top.name, drawing_datatype))
