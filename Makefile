@@ -93,6 +93,11 @@ $(VIEW_SDC): $(call stamp,views)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
 	  $(OPENROAD) -no_init -exit $(COMMON)/picture.tcl
 
+# The picture in the README, from the stream
+$(FINAL)/layout.png: $(FINAL)/final.gds $(COMMON)/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd gds=$< -rd out=$@ -rd width=1000 -rd height=500 \
+	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -r $(COMMON)/gds_picture.py
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
