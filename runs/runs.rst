@@ -60,3 +60,14 @@ exist at that stage.
      - 0
      - 252,637 + 115,041
      - ``03-branch-route-signoff.rst``
+   * - 04
+     - combiner
+     - 6f3540c
+     - Sign-off, all but record
+     - +0.447
+     - 0
+     - +0.042
+     - 24 tracks at global route
+     - 0
+     - 407,436 + 4 partitions
+     - ``04-top-route-signoff.rst``
