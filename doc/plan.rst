@@ -483,3 +483,31 @@ workload run of the top's testbench prints ``FIGURE cycles_per_symbol``.
 
 The project's own scripts measure starting utilization, clock skew,
 insertion delay, flat timing across both levels and the decision-error loop.
+
+11 RTL freeze and outline
+=========================
+
+The RTL is frozen at commit 0591666, the change to two taps. Later RTL
+changes need a reason from a report, a review or a failing test, and a
+change after the partition's sign-off is made as an ECO on its database.
+
+The outlines follow from the 54% starting utilization of the partition and
+the 2:1 rectangle of the top, and are frozen with the RTL. The derivation is
+given in the following table.
+
+========================  ======================================================
+Figure                    Value
+========================  ======================================================
+Partition cells           16,990 synthesized; 252,637 um2 in the routed layout
+Partition macros          2 x 57,520 um2
+Partition core            626.40 x 1062.18 um, sized for 54.1% of cells after
+                          scan swap and macros at the floorplan
+Partition die             635.04 x 1077.30 um, ``die_area_um2`` = 684,129
+Top row                   4 x 635.04 um + 3 x 39.84 um channels = 2,659.68 um
+Top strip                 About 270 um high for the top's own cells at 55%
+Top die                   2,748.96 x 1,372.14 um (2.003:1),
+                          ``die_area_um2`` = 3,771,958
+========================  ======================================================
+
+The channels are 39.84 um, the largest multiple of the site width under the
+40 um limit. The partitions stand 11.34 um below the north edge.
