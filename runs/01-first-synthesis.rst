@@ -57,7 +57,11 @@ register map keeps room for four taps.
 4 Open
 ======
 
-The top is about 75% over its estimate of 15,000 cells, though inside the
-locked ceiling of 30,000. The derotation and back-rotation products could be
-formed by three multipliers each instead of four, which gives the same
-exact sums. That was not done or measured here.
+The top is about 75% over its estimate of 15,000 cells. Forming each
+derotation and back-rotation product by three multipliers instead of four,
+which gives the same exact sums, was tried after the top was routed, in a
+separate checkout: the top then synthesized to 25,770 cells instead of
+26,879 (4.1% fewer), all eleven bench runs and the mutants still passed,
+but the slicer and product stages grew by up to 0.6 ns at synthesis and an
+equivalence proof of the two forms did not finish in 600 s. The saving did
+not justify reopening the frozen RTL, so the four-multiplier form stands.
