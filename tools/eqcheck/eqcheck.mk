@@ -4,14 +4,26 @@
 # ----------------------------------------------------------------------------
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/. Scan
-# is held off: scan_en is 0, and scan_out is left out of both designs.
+# is held off: scan_en is 0, and scan_out is left out of both designs. The
+# top's partitions come from their timing views, so both designs hold them
+# as boxes that are compared at their pins.
 EQCHECK_HOME = $(realpath $(dir $(BUILD)))/$(DESIGN)
+
+# Clocks of each level
+# With more than one clock the pulse rule ends without an answer, so it is
+# turned off there. Glitches and clock crossings of the top are then left
+# unchecked by this job.
+EQUIVALENCE_CLOCKS_branch   = clk
+EQUIVALENCE_CLOCKS_combiner = clk aclk
+EQUIVALENCE_CLOCKS          = $(EQUIVALENCE_CLOCKS_$(DESIGN))
+EQUIVALENCE_CONTROL_RULE    = $(if $(word 2,$(EQUIVALENCE_CLOCKS)),off,on)
 
 $(eval $(call stamp_rule,equivalence,tools/eqcheck/job.yaml.in tools/eqcheck/remove_ports.py))
 
 # $(call equivalence_rule,FOLDER,NETLIST)
 define equivalence_rule
 $(BUILD)/$(1)/result.txt: $(2) $(BUILD)/synth/$(DESIGN).v $(call stamp,equivalence)
+	@test -n "$(EQUIVALENCE_CLOCKS)" || { echo "No equivalence clocks for $(DESIGN)."; exit 1; }
 	rm -rf $(EQCHECK_HOME)/$(1)
 	mkdir -p $(EQCHECK_HOME)/$(1)/in
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
@@ -21,7 +33,9 @@ $(BUILD)/$(1)/result.txt: $(2) $(BUILD)/synth/$(DESIGN).v $(call stamp,equivalen
 	cp -r $(BUILD)/synth/stages $(EQCHECK_HOME)/$(1)/in/stages
 	cp $(SLOW_LIB_FILES) $(EQCHECK_HOME)/$(1)/in/
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIB_FILES),'in/$(notdir $(lib))',)|" -e 's|,\]|]|' \
+	  -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIB_FILES),'in/$(notdir $(lib))',)|" \
+	  -e "s|@CLOCKS@|$(foreach clock,$(EQUIVALENCE_CLOCKS),'$(clock)',)|" \
+	  -e 's|@CONTROL_RULE@|$(EQUIVALENCE_CONTROL_RULE)|' -e 's|,\]|]|' \
 	  tools/eqcheck/job.yaml.in > $(EQCHECK_HOME)/$(1)/job.yaml
 	cd $(EQCHECK_HOME)/$(1) && $(EQUIVALENCE) --config job.yaml | tee result.txt
 endef
