@@ -71,3 +71,14 @@ exist at that stage.
      - 0
      - 407,436 + 4 partitions
      - ``04-top-route-signoff.rst``
+   * - 05
+     - both
+     - 18e9966
+     - Own checks on final netlists
+     - +0.394 (flat)
+     - 0
+     - +0.042 (flat)
+     - -
+     - -
+     - -
+     - ``05-own-checks.rst``
