@@ -53,6 +53,21 @@ domain, so no lockup latch is needed between them.
 5 Hand-off views
 ================
 
-The views are built by ``make views`` from the committed sources. Figures
-that rest on the SRAM's Liberty models are estimates in the sense that the
-macro's views are the kit's.
+The views of the top are built by ``make DESIGN=combiner finish views``
+from the committed sources, after the partition's own (``DESIGN=branch``).
+They are listed in the following table.
+
+==========  ===============================================================
+View        File
+==========  ===============================================================
+GDS         ``build/combiner/final/final.gds``, partitions merged
+LEF         ``build/combiner/views/combiner.lef``
+Liberty     ``build/combiner/views/combiner_{slow,typ,fast}.lib``
+Netlist     ``build/combiner/final/final.v``
+SPEF        ``build/combiner/final/{slow,typ,fast}.spef``
+SDC         ``constraints/combiner/func.sdc`` and ``shift.sdc``
+==========  ===============================================================
+
+The partition's views lie under ``build/branch`` in the same places, with
+its budget file ``constraints/branch/func.sdc``. The SRAM's timing comes
+from the kit's Liberty views of the macro, which are taken as given.
