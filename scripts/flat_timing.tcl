@@ -227,6 +227,36 @@ puts $facts "unannotated\t[llength $unannotated]\t[join $unannotated { }]"
 puts $facts "reference_pins\t[join [dict keys $references] { }]"
 puts $facts "worst_setup\t[worst max]"
 puts $facts "worst_hold\t[worst min]"
+
+# Clock arrival at the register and macro clock pins of each level
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  set unreached {}
+  foreach pin [get_pins -of_objects [all_registers -clock $name] -filter "is_clock==1"] {
+    set pin_name [get_full_name $pin]
+    set level top
+    foreach instance $instances {
+      if {[string match "$instance/*" $pin_name]} { set level $instance }
+    }
+    # The SRAMs' BIST clock pins are tied off, so the clock reaches them
+    # with no finite arrival. They are counted apart.
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      dict incr unreached $level
+      continue
+    }
+    dict lappend arrivals $level $arrival
+  }
+  dict for {level values} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $facts [format "clock_arrival\t%s\t%s\t%d\t%.4f\t%.4f\t%.4f" $name $level [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  }
+  dict for {level count} $unreached {
+    puts $facts "clock_unreached\t$name\t$level\t$count"
+  }
+}
 close $facts
 
 paths max $out/setup -group_path_count 5

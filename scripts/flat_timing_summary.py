@@ -120,6 +120,15 @@ def command_sources(arguments):
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
+def read_clock_arrivals(path):
+    arrivals = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "clock_arrival":
+            arrivals.append(fields[1:])
+    return arrivals
+
+
 def read_facts(path):
     facts = {}
     for line in path.read_text().splitlines():
@@ -222,6 +231,7 @@ def command_summary(arguments):
     lines.append("")
 
     table = []
+    clocks = []
     worst = []
     loops = []
     tools = set()
@@ -240,6 +250,9 @@ def command_summary(arguments):
                 continue
 
             facts = read_facts(session / "facts.tsv")
+            if mode == arguments.modes[0]:
+                for clock, level, count, low, high, mean in read_clock_arrivals(session / "facts.tsv"):
+                    clocks.append([corner, clock, level, count, low, high, mean])
             tools.add(facts.get("tool", ["?"])[0])
             libraries.update(facts.get("liberty", [""])[0].split())
             views = read_facts(session / "views.tsv") if (session / "views.tsv").is_file() else {}
@@ -286,6 +299,24 @@ def command_summary(arguments):
     widths = [max(len(row[index]) for row in [header] + table) for index in range(len(header))]
     for row in [header] + table:
         lines.append("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
+    lines.append("")
+
+    lines.append(f"Clock arrival (ns) at register and macro clock pins, {arguments.modes[0]} mode: insertion delay and spread by level")
+    header = ["corner", "clock", "level", "pins", "min", "max", "mean", "spread"]
+    rows = [[corner, clock, level, count, low, high, mean, f"{float(high) - float(low):.4f}"]
+            for corner, clock, level, count, low, high, mean in clocks]
+    for corner in arguments.corners:
+        for clock in sorted({row[1] for row in rows if row[0] == corner}):
+            means = [float(row[6]) for row in rows if row[0] == corner and row[1] == clock]
+            highs = [float(row[5]) for row in rows if row[0] == corner and row[1] == clock]
+            lows = [float(row[4]) for row in rows if row[0] == corner and row[1] == clock]
+            rows.append([corner, clock, "all levels", "", f"{min(lows):.4f}", f"{max(highs):.4f}", "",
+                         f"{max(highs) - min(lows):.4f}"])
+    if not rows:
+        problems.append("no clock arrivals were reported")
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    for row in [header] + rows:
+        lines.append("  " + "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
     lines.append("")
 
     lines.append("Worst five paths of each mode, corner and side")
