@@ -52,6 +52,21 @@ figure (+0.358 ns) is a port path against its 60% input budget, which the
 real top wires beat in the flat run. The worst hold paths stay in the top,
 from the AXI and stream inputs into their port registers.
 
+The same run gives the clock insertion delay at the register and macro
+clock pins of each level (ns, ``func``)::
+
+   corner  clock  level                 pins  min     max     mean
+   slow    clk    u_branch_h_main       1321  1.4873  2.0996  2.0360
+   slow    clk    top                   2155  2.1812  2.2970  2.2469
+   slow    aclk   top                   87    2.1669  2.1793  2.1737
+   fast    clk    u_branch_h_main       1321  0.6380  0.8835  0.8604
+   fast    clk    top                   2155  0.9199  0.9793  0.9521
+
+Inside each partition the SRAMs are clocked earliest, which helps their read
+path. The partitions' registers are clocked about 0.2 ns before the top's at
+the slow corner. Every path across the boundary still meets setup and hold
+flat, as the table above shows.
+
 3 Not checked
 =============
 
