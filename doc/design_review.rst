@@ -122,3 +122,38 @@ The findings are listed in the following table.
      - ``busy`` is kept in the ``clk`` domain, which ``aresetn`` does not
        clear. The slave accepts nothing until ``busy`` is low.
      - ``axi_reset`` bench run with a window read in flight.
+
+3 Later changes
+===============
+
+Two changes after the first synthesis altered the plan: two taps per set
+instead of three, and the LMS products formed over two cycles by half as
+many multipliers. Both were worked through in the same way, and the cases
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 12
+     - Two errors in consecutive cycles would meet the shared multipliers
+       while the second half of the first is still being formed.
+     - Serious, if reachable
+     - Not reachable: an error is taken only when its symbol stood in the
+       read register 14 cycles earlier, and even samples are at least two
+       cycles apart, so errors are too. No change.
+     - All eleven bench runs, the ``gaps`` run with bursty valids among
+       them, and the loop-latency script.
+   * - 13
+     - With two taps the regressor line and the register map shrink, so a
+       write to a word of a third tap must not reach an accumulator.
+     - Moderate
+     - Words 10, 11, 14 and 15 are reserved: they read as zero and ignore
+       writes.
+     - ``tapwrite`` and ``registers`` bench runs, which write and read every
+       reserved tap word.
