@@ -71,7 +71,22 @@ The H path has 99.5% of its registers under the H pair and the V path
 97.4% under the V pair, by connectivity alone. The AXI slave and register
 file core are fenced at the east end.
 
-4 Open
+4 Record run
+============
+
+After the final GDS of both levels was streamed without timestamps, the
+top was rebuilt (its DEF unchanged) and judged again with ``--record``,
+at commit 9e1a4aa::
+
+   PASS  drc          3 of 3 items passed, 726 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS combiner: 30 passed; not applicable: frozen, rebuilt,
+     faults, record
+
+The figures are the same as above and stand in ``runs/signoff.csv``.
+
+5 Open
 ======
 
 The top synthesizes to 26,847 cells and places 30,929, about twice the

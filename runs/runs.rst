@@ -82,3 +82,14 @@ exist at that stage.
      - -
      - -
      - ``05-own-checks.rst``
+   * - 06
+     - combiner
+     - 9e1a4aa
+     - Sign-off, SIGNOFF PASS
+     - +0.447
+     - 0
+     - +0.042
+     - 24 tracks at global route
+     - 0
+     - 407,436 + 4 partitions
+     - ``04-top-route-signoff.rst``

@@ -12,3 +12,17 @@ branch,setup_slack_ns,0.357895
 branch,synth_cells,16990
 branch,timed_endpoints,5588
 branch,wire_length_um,773904
+combiner,bench_cycles_per_symbol,2
+combiner,cell_area_um2,407436
+combiner,core_area_um2,711726
+combiner,die_area_um2,3.77196e+06
+combiner,excepted_endpoints,110
+combiner,exceptions,6
+combiner,hold_slack_ns,0.041554
+combiner,max_delays_ns,61.816
+combiner,period_ns,7.272
+combiner,power_mw,116.346
+combiner,setup_slack_ns,0.446608
+combiner,synth_cells,26847
+combiner,timed_endpoints,10064
+combiner,wire_length_um,1.60916e+06
