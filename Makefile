@@ -16,6 +16,7 @@ PYTHON        ?= python3
 MACRO_ORIENT  ?= R0
 
 FLOW_HOME     ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 DESIGN_CONFIG := $(CURDIR)/flow/$(DESIGN)/config.mk
 include $(DESIGN_CONFIG)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
