@@ -27,34 +27,34 @@ port registers, the AXI4-Lite slave and the register file.
 
 The units of each level are given in the following table.
 
-========  =====================  ==============================================
-Level     Unit                   Function
-========  =====================  ==============================================
-branch    ``branch_input``       Sample port register, sample parity counter
-branch    ``delay_buffer``       0 to 255 sample delay in two SRAMs, bypass,
-                                 fill tracking
-branch    ``widely_linear_fir``  Regressor line, shared multiply-add tree for
-                                 the direct and conjugate tap sets
-branch    ``lms_update``         Error port register, regressor alignment,
-                                 update products, tap accumulators
-branch    ``branch_config``      Configuration registers, tap write and
-                                 read-back
-combiner  ``stream_input``       South-edge port and transport registers,
-                                 valid pairing
-combiner  ``polarization_path``  Sum, derotation, slicer, error, back-rotation,
-                                 error broadcast (one for H, one for V)
-combiner  ``phase_tracker``      Phase detector, loop filter, NCO, sine and
-                                 cosine table
-combiner  ``mse_estimator``      Leaky average of the squared decision error
-combiner  ``symbol_output``      Soft-symbol transport and port registers
-combiner  ``axi_lite_slave``     AXI4-Lite handshakes on ``aclk``
-combiner  ``register_file``      Global registers, configuration bus to the
-                                 four partitions
-combiner  ``reset_sequencer``    Core reset stretching and ordering
-both      ``sram_2p_256x16``,    Wrappers for the SRAM macro, the clock gate
-          ``clock_gate``,        cell and the reset synchronizer
+========  ========================  ==============================================
+Level     Unit                      Function
+========  ========================  ==============================================
+branch    ``branch_input``          Sample port register, sample parity counter
+branch    ``delay_buffer``          0 to 255 sample delay in two SRAMs, bypass,
+                                    fill tracking
+branch    ``widely_linear_fir``     Regressor line, shared multiply-add tree for
+                                    the direct and conjugate tap sets
+branch    ``lms_update``            Error port register, regressor alignment,
+                                    update products, tap accumulators
+branch    ``branch_config``         Configuration registers, tap write and
+                                    read-back
+combiner  ``stream_input``          South-edge port and transport registers,
+                                    valid pairing
+combiner  ``polarization_path``     Sum, derotation, slicer, error, back-rotation,
+                                    error broadcast (one for H, one for V)
+combiner  ``phase_tracker``         Phase detector, loop filter, NCO, sine and
+                                    cosine table
+combiner  ``mse_estimator``         Leaky average of the squared decision error
+combiner  ``symbol_output``         Soft-symbol transport and port registers
+combiner  ``axi_lite_slave``        AXI4-Lite handshakes on ``aclk``
+combiner  ``register_file``         Global registers, configuration bus to the
+                                    four partitions
+combiner  ``reset_sequencer``       Core reset stretching and ordering
+both      ``sram_2p_256x16``,       Wrappers for the SRAM macro, the clock gate
+          ``clock_gate``,           cell and the reset synchronizer
           ``reset_synchronizer``
-========  =====================  ==============================================
+========  ========================  ==============================================
 
 The partition instances are ``u_branch_h_main``, ``u_branch_h_diversity``,
 ``u_branch_v_main`` and ``u_branch_v_diversity``. The partition has no
@@ -98,7 +98,7 @@ Decision d          16 + 16  Q.14
 Derotated error     16 + 16  Q.14
 Decision error e    12 + 12  Q.11    I in bits 11:0, Q in bits 23:12
 Soft symbol         14 + 14  Q.12    I in bits 13:0, Q in bits 27:14
-NCO phase           16       2π/65536 per step
+NCO phase           16       Q.16    Turns, 2π/65536 a step
 Sine and cosine     12       Q.11
 ==================  =======  ======  ===========================================
 
