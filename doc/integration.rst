@@ -68,6 +68,7 @@ SPEF        ``build/combiner/final/{slow,typ,fast}.spef``
 SDC         ``constraints/combiner/func.sdc`` and ``shift.sdc``
 ==========  ===============================================================
 
-The partition's views lie under ``build/branch`` in the same places, with
-its budget file ``constraints/branch/func.sdc``. The SRAM's timing comes
+The partition's views lie under ``build/branch`` in the same places. Its
+budget file is ``constraints/branch/ports.sdc``, which gives every data,
+configuration and scan port 60% of the period outside the partition. The SRAM's timing comes
 from the kit's Liberty views of the macro, which are taken as given.
