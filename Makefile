@@ -17,6 +17,45 @@ MACRO_ORIENT  ?= R0
 
 FLOW_HOME     ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
+
+# ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+# These goals include no level's settings, so the settings that one level
+# exports never reach the make call of the other.
+PROJECT_GOALS  = ci signoff own-checks
+LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
+CI_OUT         = build/ci
+
+ifneq ($(filter $(PROJECT_GOALS),$(MAKECMDGOALS)),)
+
+.PHONY: $(PROJECT_GOALS)
+# The test command of CI. The top is checked early on its netlist with the
+# partitions as black boxes, since the partitions are only placed here.
+ci:
+	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/combiner
+	signoff run signoff/branch.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/branch
+	$(MAKE) DESIGN=branch place gate check equivalence_place
+	signoff run signoff/branch.toml --early build/branch/place/placed.def --out $(CI_OUT)/branch_early
+	$(MAKE) -f tools/checks.mk checks-netlists reset-pins
+	signoff run signoff/combiner.toml --early build/checks/netlist/combiner.v --out $(CI_OUT)/combiner_early
+
+# Every level from a clean checkout to GDS, its whole sign-off run, then the
+# project's own checks on the final netlists.
+signoff:
+	$(MAKE) DESIGN=branch all gate level-signoff
+	$(MAKE) DESIGN=combiner all gate level-signoff
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) -f tools/sim.mk sim-poppy
+	$(MAKE) -f tools/checks.mk checks LOOP_SOURCES="$(LEVEL_NETLISTS)" \
+	  RESET_SOURCES="$(LEVEL_NETLISTS)" RESET_PIN_NETLISTS="$(LEVEL_NETLISTS)"
+	$(MAKE) -f tools/scan.mk scan-shift
+	$(MAKE) -f tools/flat.mk flat-timing
+
+else
+
 DESIGN_CONFIG := $(CURDIR)/flow/$(DESIGN)/config.mk
 include $(DESIGN_CONFIG)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -132,32 +171,4 @@ clean:
 	  $(BUILD)/equivalence_final $(BUILD)/early $(STAMP_DIR)
 include tools/top.mk
 
-# ----------------------------------------------------------------------------
-# Both levels
-# ----------------------------------------------------------------------------
-LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
-CI_OUT         = build/ci
-
-# The test command of CI. The top is checked early on its netlist with the
-# partitions as black boxes, since the partitions are only placed here.
-ci:
-	signoff run signoff/combiner.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/combiner
-	signoff run signoff/branch.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/branch
-	$(MAKE) DESIGN=branch place gate check equivalence_place
-	signoff run signoff/branch.toml --early build/branch/place/placed.def --out $(CI_OUT)/branch_early
-	$(MAKE) -f tools/checks.mk checks-netlists reset-pins
-	signoff run signoff/combiner.toml --early build/checks/netlist/combiner.v --out $(CI_OUT)/combiner_early
-
-# Every level from a clean checkout to GDS, its whole sign-off run, then the
-# project's own checks on the final netlists.
-signoff:
-	$(MAKE) DESIGN=branch all gate level-signoff
-	$(MAKE) DESIGN=combiner all gate level-signoff
-	$(MAKE) own-checks
-
-own-checks:
-	$(MAKE) -f tools/sim.mk sim-poppy
-	$(MAKE) -f tools/checks.mk checks LOOP_SOURCES="$(LEVEL_NETLISTS)" \
-	  RESET_SOURCES="$(LEVEL_NETLISTS)" RESET_PIN_NETLISTS="$(LEVEL_NETLISTS)"
-	$(MAKE) -f tools/scan.mk scan-shift
-	$(MAKE) -f tools/flat.mk flat-timing
+endif
