@@ -93,3 +93,14 @@ exist at that stage.
      - 0
      - 407,436 + 4 partitions
      - ``04-top-route-signoff.rst``
+   * - 07
+     - both
+     - d279902
+     - make signoff, clean checkout
+     - +0.358 / +0.447
+     - 0
+     - +0.058 / +0.042
+     - -
+     - 0
+     - as runs 03, 06
+     - ``07-clean-signoff.rst``
