@@ -29,4 +29,4 @@ The second attempt ended with exit status 0::
 The final DEF and GDS of both levels are byte for byte those of the working
 build that runs 03 to 06 judged. The lock check had nothing to compare in
 the clone, which holds no locked folder beside it; it passes in the working
-checkout. The whole run took about 35 minutes.
+checkout. The whole run took 29.5 minutes on 15 cores.
