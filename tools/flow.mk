@@ -51,14 +51,16 @@ $(BUILD)/route/routed.def: $(BUILD)/grt/timing.txt $(call stamp,route)
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(BUILD)/route/drc.rpt
 
-$(FINAL)/final.def: $(BUILD)/route/routed.def $(call stamp,finish)
+# The finish stage writes every final file at once.
+FINAL_OUTPUTS = $(FINAL)/final.def $(FINAL)/final.v $(FINAL)/stream.gds $(FINAL)/final.odb \
+                $(VIEW_CORNERS:%=$(FINAL)/%.spef)
+
+$(FINAL_OUTPUTS) &: $(BUILD)/route/routed.def $(call stamp,finish)
 	$(ORFS) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/final.def
 	cp $(ORFS_RESULTS)/6_final.odb $(FINAL)/final.odb
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/stream.gds
-
-$(FINAL)/final.v $(FINAL)/stream.gds $(FINAL)/final.odb $(VIEW_CORNERS:%=$(FINAL)/%.spef): $(FINAL)/final.def
 
 # ----------------------------------------------------------------------------
 # Timing views and abstract

@@ -48,10 +48,10 @@ define sim_all
 	test $$failed -eq 0
 endef
 
-.PHONY: sim-poppy sim-verilator
+.PHONY: sim-four-state sim-verilator
 
 # Four-state runs, compiled afresh for each run
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(SIM_OUT)/poppy
 	@printf '%s\n' $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_OUT)/poppy/files.f
 	$(call sim_all,poppy,poppy sim -f $(SIM_OUT)/poppy/files.f +define+FUNCTIONAL --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1)
