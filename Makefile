@@ -47,12 +47,18 @@ signoff:
 	$(MAKE) DESIGN=combiner all gate level-signoff
 	$(MAKE) own-checks
 
+# Flat timing runs with both copies of the standard-cell Liberty: the
+# platform's, which layout and sign-off read, and the kit's own, which an
+# integrator may read instead.
+KIT_CELL_LIBERTY_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
 own-checks:
-	$(MAKE) -f tools/sim.mk sim-poppy
+	$(MAKE) -f tools/sim.mk sim-four-state
 	$(MAKE) -f tools/checks.mk checks LOOP_SOURCES="$(LEVEL_NETLISTS)" \
 	  RESET_SOURCES="$(LEVEL_NETLISTS)" RESET_PIN_NETLISTS="$(LEVEL_NETLISTS)"
 	$(MAKE) -f tools/scan.mk scan-shift
 	$(MAKE) -f tools/flat.mk flat-timing
+	$(MAKE) -f tools/flat.mk flat-timing FLAT_OUT=build/flat_kit FLAT_CELL_LIBERTY_DIR=$(KIT_CELL_LIBERTY_DIR)
 
 else
 

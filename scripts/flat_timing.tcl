@@ -97,7 +97,8 @@ proc analysis_settings {} {
   set ::sta_gated_clock_checks_enabled 1
 }
 
-# laypnr gives 0 where nothing was linked, OpenSTA raises an error.
+# The place and route tool returns 0 where nothing was linked, and OpenSTA
+# raises an error.
 proc link {top} {
   if {[catch {link_design $top} result] || $result eq "0"} { fail "$top did not link: $result" }
 }
