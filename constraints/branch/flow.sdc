@@ -15,12 +15,32 @@ if {![file exists [file join $constraint_folder clocks.sdc]] && [info exists ::e
 
 source [file join $constraint_folder clocks.sdc]
 
+# Layout margin
+# The kit's own copy of the standard-cell Liberty gives larger pin
+# capacitances than the platform's copy that layout and sign-off read, and
+# long adder chains lose about 6% of their delay to it. Synthesis and repair
+# therefore meet the clock with 6% more late delay on data cells than the
+# sign-off derate, so that the layout meets timing under either copy.
+# Timing views are written without it.
+if {![info exists ::env(VIEW_SDC)]} {
+  set_timing_derate -late 1.11 -cell_delay -data
+}
+
 # Test controls
 # Layout leaves test_mode and scan_en free, so that the shift paths get
 # their hold repair and scan_en its buffer tree. The sign-off modes hold
 # both by case analysis.
 
 source [file join $constraint_folder ports.sdc]
+
+# Port hold margin
+# Port hold counts from the mean clock arrival, and the input registers sit
+# on late leaves of the tree. Routing took 80 ps of the flow's hold margin
+# at these paths, and the kit's copy of the standard-cell Liberty 20 ps
+# more, so layout repairs every registered input 0.1 ns beyond the hold
+# that sign-off asks. rst_n is left out, because it also reaches the clock
+# gates early in the tree, whose setup a hold buffer would spend.
+set_input_delay {*}$outside -min -0.1 [get_ports {sample_* error_* cfg_write cfg_read cfg_address[*] cfg_write_data[*] scan_in[*]}]
 
 # Scan enable
 # scan_en reaches every flop and clock gate, so it is timed like the data

@@ -22,12 +22,31 @@ if {![file exists [file join $constraint_folder clocks.sdc]] && [info exists ::e
 
 source [file join $constraint_folder clocks.sdc]
 
+# Layout margin
+# The kit's own copy of the standard-cell Liberty gives larger pin
+# capacitances than the platform's copy that layout and sign-off read, and
+# long adder chains lose about 6% of their delay to it. Synthesis and repair
+# therefore meet the clock with 6% more late delay on data cells than the
+# sign-off derate, so that the layout meets timing under either copy.
+# Timing views are written without it.
+if {![info exists ::env(VIEW_SDC)]} {
+  set_timing_derate -late 1.11 -cell_delay -data
+}
+
 # Test controls
 # Layout leaves test_mode and scan_en free, so that the shift paths get
 # their hold repair and scan_en its buffer tree. The sign-off modes hold
 # both by case analysis.
 
 source [file join $constraint_folder ports.sdc]
+
+# Port hold margin
+# Port hold counts from the mean clock arrival, and the port registers sit
+# behind clock gates 0.1 to 0.18 ns later. With the kit's copy of the
+# standard-cell Liberty that offset grows by up to 75 ps at the fast corner,
+# so layout repairs every input 0.1 ns beyond the hold that sign-off asks.
+set_input_delay {*}$core   -min -0.1 [get_ports {rx_* scan_in[22:0]}]
+set_input_delay {*}$fabric -min -0.1 [concat $axi_inputs [get_ports {scan_in[23]}]]
 
 # Scan enable and test mode
 # Both reach flops, clock gates and the partitions, so they are timed like
