@@ -64,6 +64,28 @@ the first synthesis, because it comes nearest the planned 15,000 cells of a
 partition (the record is in ``runs/``). The RTL, the model and the
 register map also hold for 3 and 4 taps.
 
+The design is built at the size that the first synthesis gave, which
+replaces the estimates of the requirements as the planned size. The
+following table gives the planned counts of both levels.
+
+=============  ==============  ==================  ====================================
+Level          Estimate        Planned             Main contents
+=============  ==============  ==================  ====================================
+``branch``     15,000          17,600              FIR products and sums of both tap
+                                                   sets, 8 LMS multipliers, two
+                                                   24-bit accumulators a tap
+``combiner``   15,000          26,600              8 rotation multipliers (derotation
+                                                   and back-rotation of both
+                                                   polarizations), 2 MSE squarers,
+                                                   slicers, phase trackers
+Block          75,000          97,000              4 partitions and the top
+=============  ==============  ==================  ====================================
+
+Each ``polarization_path`` holds about 12,500 of the top's cells, most of
+them in its four rotation multipliers and its squarer. The top is therefore
+about twice its estimate. Layout adds the scan swap, the clock trees and
+the repair buffers to these counts.
+
 2 Number formats
 ================
 

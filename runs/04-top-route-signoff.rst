@@ -14,7 +14,7 @@ The top was synthesized with the partitions as their views, floorplanned as
 a 2:1 rectangle with the partitions in one row along the north edge, and
 taken through scan, placement, clock tree, routing and finishing on the
 partition's final views. The GDS is merged with the partition's GDS. The
-layout is that of commit 6f3540c, on the partition of run 03.
+layout was built from commit f22216c, on the partition of run 03.
 
 2 Path to a clean layout
 ========================

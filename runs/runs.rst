@@ -62,7 +62,7 @@ exist at that stage.
      - ``03-branch-route-signoff.rst``
    * - 04
      - combiner
-     - 6f3540c
+     - f22216c
      - Sign-off, all but record
      - +0.447
      - 0
