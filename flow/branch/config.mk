@@ -51,6 +51,10 @@ export SYNTH_NETLIST_FILES = $(EXPORT_DIR)/synth/branch.v
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline was derived from the netlist at RTL freeze (54% starting
+# utilization) and is frozen since: the derivation runs only without it.
+export DIE_AREA            = 0 0 635.04 1077.30
+export CORE_AREA           = 4.32 7.56 630.72 1069.74
 export START_UTILIZATION   = 0.54
 export CORE_ASPECT_RATIO   = 1.70
 export CORE_MARGIN         = 4.0

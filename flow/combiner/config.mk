@@ -69,6 +69,10 @@ export SYNTH_NETLIST_FILES = $(EXPORT_DIR)/synth/combiner.v
 # 2,659.68 um, and 392,500 um2 of strip cells after scan at 55% need a
 # strip of 262 um, so the die is 2,750.88 x 1,372.14 um and its height
 # sets the width.
+# That derivation gave the outline frozen at RTL freeze, which stands here,
+# so the derivation runs only without it.
+export DIE_AREA          = 0 0 2748.96 1372.14
+export CORE_AREA         = 10.08 11.34 2738.88 1360.80
 export PARTITION_CHANNEL = 40
 export PARTITION_KEEPOUT = 10
 export STRIP_UTILIZATION = 0.55

@@ -4,6 +4,11 @@
 # ----------------------------------------------------------------------------
 source $::env(PROJECT_DIR)/flow/common/scan.tcl
 
+if { [env_var_exists_and_non_empty DIE_AREA] } {
+  utl::info FLW 965 "Frozen outline: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"
+  return
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
