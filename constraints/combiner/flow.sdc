@@ -42,11 +42,13 @@ source [file join $constraint_folder ports.sdc]
 
 # Port hold margin
 # Port hold counts from the mean clock arrival, and the port registers sit
-# behind clock gates 0.1 to 0.18 ns later. With the kit's copy of the
-# standard-cell Liberty that offset grows by up to 75 ps at the fast corner,
-# so layout repairs every input 0.1 ns beyond the hold that sign-off asks.
-set_input_delay {*}$core   -min -0.1 [get_ports {rx_* scan_in[22:0]}]
-set_input_delay {*}$fabric -min -0.1 [concat $axi_inputs [get_ports {scan_in[23]}]]
+# behind clock gates 0.1 to 0.18 ns later. Routing the tree moved them up
+# to 0.1 ns further from the mean after the last hold repair, and the kit's
+# copy of the standard-cell Liberty takes up to 75 ps more at the fast
+# corner, so layout repairs every input 0.2 ns beyond the hold that
+# sign-off asks.
+set_input_delay {*}$core   -min -0.2 [get_ports {rx_* scan_in[22:0]}]
+set_input_delay {*}$fabric -min -0.2 [concat $axi_inputs [get_ports {scan_in[23]}]]
 
 # Scan enable and test mode
 # Both reach flops, clock gates and the partitions, so they are timed like
