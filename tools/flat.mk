@@ -23,6 +23,10 @@ FLAT_TOOL_ARGS ?= -threads $(FLAT_THREADS) -exit
 FLAT_BRANCH_RUN   ?=
 FLAT_COMBINER_RUN ?=
 
+# Build folders of the two levels (the ECO's, say)
+FLAT_BRANCH_FOLDER   ?= build/branch
+FLAT_COMBINER_FOLDER ?= build/combiner
+
 # Driven nets without parasitics before the run fails
 FLAT_MAX_UNANNOTATED ?= 5
 
@@ -44,7 +48,7 @@ FLAT_SDC_DIR  ?= constraints/combiner
 FLOW_HOME             ?= /opt/orfs/flow
 FLAT_CELL_LIBERTY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_SRAM_LIBERTY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-FLAT_VIEW_DIR         ?= build/branch/views
+FLAT_VIEW_DIR         ?= $(FLAT_BRANCH_FOLDER)/views
 FLAT_SRAM              = RM_IHPSG13_2P_256x16_c2_bm_bist
 
 FLAT_CELL_CORNER_slow = slow_1p08V_125C
@@ -105,7 +109,7 @@ flat-sources: $(FLAT_OUT)/sources.env
 
 # The layouts change under the run, so the sources are picked every time.
 $(FLAT_OUT)/sources.env: FORCE
-	$(FLAT_SUMMARY) sources --level branch=build/branch --level combiner=build/combiner \
+	$(FLAT_SUMMARY) sources --level branch=$(FLAT_BRANCH_FOLDER) --level combiner=$(FLAT_COMBINER_FOLDER) \
 	  $(addprefix --run branch=,$(FLAT_BRANCH_RUN)) $(addprefix --run combiner=,$(FLAT_COMBINER_RUN)) \
 	  $(FLAT_CORNER_NAMES) --out $(FLAT_OUT)
 
