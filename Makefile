@@ -19,11 +19,28 @@ FLOW_HOME     ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 # ----------------------------------------------------------------------------
+# ECO source
+# ----------------------------------------------------------------------------
+# The late ECO's change to the RTL, the specifications, the model, the cases
+# and the testbench is a patch that is applied to a copy of those folders,
+# so that the frozen design builds from the tree as it stands.
+ECO_PATCH   = eco/tap_leakage.patch
+ECO_SOURCE  = build/eco/source
+ECO_FOLDERS = rtl doc model tests tb
+
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar -c --exclude __pycache__ $(ECO_FOLDERS) | tar -x -C $(ECO_SOURCE)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+
+# ----------------------------------------------------------------------------
 # Both levels
 # ----------------------------------------------------------------------------
 # These goals include no level's settings, so the settings that one level
 # exports never reach the make call of the other.
-PROJECT_GOALS  = ci signoff own-checks
+PROJECT_GOALS  = ci signoff own-checks eco-source
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
 
