@@ -69,13 +69,18 @@ signoff:
 # integrator may read instead.
 KIT_CELL_LIBERTY_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
+# Flat timing reads each level's netlist and parasitics from its whole
+# sign-off run.
+FLAT_RUNS = FLAT_BRANCH_RUN=build/signoff/branch FLAT_COMBINER_RUN=build/signoff/combiner
+
 own-checks:
 	$(MAKE) -f tools/sim.mk sim-four-state
 	$(MAKE) -f tools/checks.mk checks LOOP_SOURCES="$(LEVEL_NETLISTS)" \
 	  RESET_SOURCES="$(LEVEL_NETLISTS)" RESET_PIN_NETLISTS="$(LEVEL_NETLISTS)"
 	$(MAKE) -f tools/scan.mk scan-shift
-	$(MAKE) -f tools/flat.mk flat-timing
-	$(MAKE) -f tools/flat.mk flat-timing FLAT_OUT=build/flat_kit FLAT_CELL_LIBERTY_DIR=$(KIT_CELL_LIBERTY_DIR)
+	$(MAKE) -f tools/flat.mk flat-timing $(FLAT_RUNS)
+	$(MAKE) -f tools/flat.mk flat-timing $(FLAT_RUNS) FLAT_OUT=build/flat_kit \
+	  FLAT_CELL_LIBERTY_DIR=$(KIT_CELL_LIBERTY_DIR)
 
 else
 
