@@ -74,16 +74,17 @@ Level          Estimate        Planned             Main contents
 ``branch``     15,000          17,600              FIR products and sums of both tap
                                                    sets, 8 LMS multipliers, two
                                                    24-bit accumulators a tap
-``combiner``   15,000          26,600              8 rotation multipliers (derotation
-                                                   and back-rotation of both
-                                                   polarizations), 2 MSE squarers,
-                                                   slicers, phase trackers
+``combiner``   15,000          26,600              16 rotation multipliers (8 for the
+                                                   derotation and back-rotation of
+                                                   each polarization), 4 MSE
+                                                   squarers, slicers, phase
+                                                   trackers
 Block          75,000          97,000              4 partitions and the top
 =============  ==============  ==================  ====================================
 
 Each ``polarization_path`` holds about 12,500 of the top's cells, most of
-them in its four rotation multipliers and its squarer. The top is therefore
-about twice its estimate. Layout adds the scan swap, the clock trees and
+them in its eight rotation multipliers. The top is therefore about twice its
+estimate. Layout adds the scan swap, the clock trees and
 the repair buffers to these counts.
 
 2 Number formats

@@ -104,3 +104,36 @@ exist at that stage.
      - 0
      - as runs 03, 06
      - ``07-clean-signoff.rst``
+   * - 08
+     - branch
+     - 652bef6
+     - Sign-off, SIGNOFF PASS
+     - +0.459
+     - 0
+     - +0.052
+     - 2 tracks at global route
+     - 0
+     - 256,095 + 115,041
+     - ``08-liberty-margins.rst``
+   * - 08
+     - combiner
+     - 652bef6
+     - Sign-off, SIGNOFF PASS
+     - +0.643
+     - 0
+     - +0.112
+     - 21 tracks at global route
+     - 0
+     - 410,978 + 4 partitions
+     - ``08-liberty-margins.rst``
+   * - 08
+     - both
+     - 652bef6
+     - Flat timing, both Liberty copies
+     - +0.543 / +0.155 (flat)
+     - 0
+     - +0.052 / +0.038 (flat)
+     - -
+     - -
+     - -
+     - ``08-liberty-margins.rst``
