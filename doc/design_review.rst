@@ -157,3 +157,87 @@ are given in the following table.
        writes.
      - ``tapwrite`` and ``registers`` bench runs, which write and read every
        reserved tap word.
+
+4 Tap-leakage ECO
+=================
+
+The leakage of the conjugate taps, taken after sign-off as an ECO on the
+partition, was reviewed in the same way: a reviewer with no part in the
+change worked cases through the ECO's specification, model and RTL, and ran
+wrong implementations against its tests. Cases 14 to 18 were raised before
+the change was written, and 19 to 21 came from the review. The cases are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - ``registers`` writes all ones to every word of a window and expects
+       the reserved words to read 0. After the ECO word 3 reads the field,
+       so the run fails on the ECO's RTL.
+     - Moderate
+     - ``registers`` changes with the ECO: its all-ones pass expects 0xF
+       in word 3, and the run writes ``LEAK`` back to 0.
+     - ``registers`` run of the ECO configurations.
+   * - 15
+     - A change of the model, the cases, the testbench or the
+       specification in the tree makes the frozen design's bench, and CI,
+       run new expectations against the frozen RTL.
+     - Serious
+     - Every such change is in the ECO's patch, which is applied to a copy
+       of the tree. The frozen configurations keep their own cases.
+     - CI runs the bench, coverage and mutants of both the frozen and the
+       ECO configurations.
+   * - 16
+     - ``acc >>> 0`` at a shift of 0 replaces each conjugate tap by one
+       update step, so image rejection never converges.
+     - Serious
+     - The leakage is 0 when the field is 0. With the field at 0 the eleven
+       earlier cases are unchanged.
+     - ``leakage`` run (a phase with s = 0 and adaptation on), and the
+       earlier runs on the ECO's RTL.
+   * - 17
+     - A cone copied from a fresh netlist has no buffering, and each field
+       bit drives every shifter's selects, against the fanout limit of 8.
+     - Serious
+     - The ECO round repairs design rules, setup at slow and hold at fast,
+       the new scan hops in shift included, before routing.
+     - ECO record in ``runs/``, sign-off of ``branch_eco``.
+   * - 18
+     - With no traffic while adaptation is off and the field is nonzero,
+       either choice of gating the leakage passes the tests, whatever the
+       specification says.
+     - Moderate
+     - The specification ties the leakage to the update. The ``leakage``
+       run holds the conjugate taps with ``adapt_g`` off and s = 3 while
+       errors arrive.
+     - ``leakage`` run; a leakage acting with ``adapt_g`` off fails it.
+   * - 19
+     - A version that saturates acc + step first and then subtracts the
+       leakage passed all twelve runs (G0 at 0x7FFF, s = 1, step +4,096
+       reads 0x400F by the specification and 0x4000 so).
+     - Moderate
+     - A phase of ``leakage`` drives taps written at 0x7FFF and 0x8000
+       past their rails at s = 1 and 2 with full-scale steps.
+     - ``leakage`` run; the saturate-twice version fails it.
+   * - 20
+     - Only four shift values acted in an update, so s = 1 acting as off,
+       or s = 8 to 14 acting as s - 1, passed every run.
+     - Low
+     - A phase of ``leakage`` lets the leakage act alone for 16 updates at
+       every shift from 1 to 15 and reads the taps back.
+     - ``leakage`` run; both wrong versions fail it.
+   * - 21
+     - The change adds an operand to the accumulator's sum, which was the
+       partition's worst internal path, and the plan gave no figure for it.
+     - Low
+     - The plan gives the synthesis figures before and after, and the ECO
+       record the timing of the layout.
+     - The plan as the ECO patches it, section 11.1; ECO record in
+       ``runs/``.
