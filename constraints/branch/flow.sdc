@@ -18,11 +18,13 @@ source [file join $constraint_folder clocks.sdc]
 # Layout margin
 # The kit's own copy of the standard-cell Liberty gives larger pin
 # capacitances than the platform's copy that layout and sign-off read, and
-# long adder chains lose about 6% of their delay to it. Synthesis and repair
-# therefore meet the clock with 6% more late delay on data cells than the
-# sign-off derate, so that the layout meets timing under either copy.
-# Timing views are written without it.
-if {![info exists ::env(VIEW_SDC)]} {
+# long adder chains lose about 6% of their delay to it. Repair therefore
+# meets the clock with 6% more late delay on data cells than the sign-off
+# derate, so that the layout meets timing under either copy. Synthesis,
+# which runs with SYNTH_DIR set, builds for sign-off's derate alone: with
+# the margin it built the FIR products in a form that the equivalence check
+# left undecided after an hour. Timing views are written without it.
+if {![info exists ::env(VIEW_SDC)] && ![info exists ::env(SYNTH_DIR)]} {
   set_timing_derate -late 1.11 -cell_delay -data
 }
 
