@@ -1,17 +1,17 @@
 name,figure,value
 branch,bench_cycles_per_symbol,2
-branch,cell_area_um2,256095
+branch,cell_area_um2,254822
 branch,core_area_um2,665350
 branch,die_area_um2,684129
 branch,excepted_endpoints,0
 branch,exceptions,2
-branch,hold_slack_ns,0.05166
+branch,hold_slack_ns,0.064393
 branch,period_ns,7.272
-branch,power_mw,23.8307
-branch,setup_slack_ns,0.458743
-branch,synth_cells,17248
+branch,power_mw,23.7427
+branch,setup_slack_ns,0.335982
+branch,synth_cells,16990
 branch,timed_endpoints,5588
-branch,wire_length_um,806732
+branch,wire_length_um,777462
 combiner,bench_cycles_per_symbol,2
 combiner,cell_area_um2,410978
 combiner,core_area_um2,711726
