@@ -15,6 +15,20 @@ read_db $::env(VIEW_DATABASE)
 
 if { [given VIEW_LEF_FILE] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF_FILE)
+
+  # Gate areas on every layer
+  # The abstract ties each input pin's gate area to the layer on which the
+  # partition's wire reaches the gate. The top's antenna checker then saw no
+  # gate below that layer, while sign-off counts the gate on every layer and
+  # failed a long Metal3 wire of the top, so the layer is dropped.
+  set lef [open $::env(VIEW_LEF_FILE)]
+  set text [read $lef]
+  close $lef
+  set count [regsub -all {ANTENNAGATEAREA ([0-9.]+) LAYER [A-Za-z0-9]+ ;} $text {ANTENNAGATEAREA \1 ;} text]
+  set lef [open $::env(VIEW_LEF_FILE) w]
+  puts -nonewline $lef $text
+  close $lef
+  utl::info FLW 995 "Gate areas of $count pin entries hold on every layer."
 }
 
 if { [given VIEW_LIBERTY_FILE] } {
