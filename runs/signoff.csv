@@ -13,16 +13,16 @@ branch,synth_cells,16990
 branch,timed_endpoints,5588
 branch,wire_length_um,777462
 combiner,bench_cycles_per_symbol,2
-combiner,cell_area_um2,410978
+combiner,cell_area_um2,415755
 combiner,core_area_um2,711726
 combiner,die_area_um2,3.77196e+06
-combiner,excepted_endpoints,114
+combiner,excepted_endpoints,110
 combiner,exceptions,6
-combiner,hold_slack_ns,0.111674
+combiner,hold_slack_ns,0.078321
 combiner,max_delays_ns,61.816
 combiner,period_ns,7.272
-combiner,power_mw,118.291
-combiner,setup_slack_ns,0.643283
-combiner,synth_cells,27000
-combiner,timed_endpoints,10066
-combiner,wire_length_um,1.61358e+06
+combiner,power_mw,118.149
+combiner,setup_slack_ns,0.720921
+combiner,synth_cells,27008
+combiner,timed_endpoints,10064
+combiner,wire_length_um,1.61034e+06
