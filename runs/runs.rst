@@ -106,33 +106,33 @@ exist at that stage.
      - ``07-clean-signoff.rst``
    * - 08
      - branch
-     - 652bef6
+     - 965c13e
      - Sign-off, SIGNOFF PASS
-     - +0.459
+     - +0.336
      - 0
-     - +0.052
-     - 2 tracks at global route
+     - +0.064
+     - 1 track at global route
      - 0
-     - 256,095 + 115,041
+     - 254,822 + 115,041
      - ``08-liberty-margins.rst``
    * - 08
      - combiner
-     - 652bef6
+     - 965c13e
      - Sign-off, SIGNOFF PASS
-     - +0.643
+     - +0.721
      - 0
-     - +0.112
-     - 21 tracks at global route
+     - +0.078
+     - 28 tracks at global route
      - 0
-     - 410,978 + 4 partitions
+     - 415,755 + 4 partitions
      - ``08-liberty-margins.rst``
    * - 08
      - both
-     - 652bef6
+     - 965c13e
      - Flat timing, both Liberty copies
-     - +0.543 / +0.155 (flat)
+     - +0.586 / +0.239 (flat)
      - 0
-     - +0.052 / +0.038 (flat)
+     - +0.065 / +0.024 (flat)
      - -
      - -
      - -
