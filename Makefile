@@ -36,11 +36,37 @@ eco-source:
 	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 
 # ----------------------------------------------------------------------------
+# ECO layouts
+# ----------------------------------------------------------------------------
+# The patched partition is synthesized into its own build folder, its
+# changed cones are brought into the frozen partition's routed database, and
+# the top takes the ECO partition's views and stream.
+ECO_RTL   = $(CURDIR)/$(ECO_SOURCE)/rtl
+ECO_BUILD = build/branch_eco
+
+.PHONY: eco-build
+eco-build: eco-source
+	$(MAKE) DESIGN=branch BUILD=$(ECO_BUILD) VERILOG_FILES="$(ECO_RTL)/coshocton_pkg.sv $(ECO_RTL)/branch.sv" \
+	  RTL_LIBRARY_DIR=$(ECO_RTL) synth
+	$(MAKE) DESIGN=branch ECO_START=build/branch/final/final.odb ECO_NETLIST=$(ECO_BUILD)/synth/branch.v \
+	  ECO_OUT=$(ECO_BUILD) eco eco-views
+	$(MAKE) DESIGN=combiner BRANCH_BUILD=$(CURDIR)/$(ECO_BUILD) eco-top
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The views of both levels before and after the ECO, from the finished
+# layouts, under build/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) -f tools/handoff.mk handoff
+
+# ----------------------------------------------------------------------------
 # Both levels
 # ----------------------------------------------------------------------------
 # These goals include no level's settings, so the settings that one level
 # exports never reach the make call of the other.
-PROJECT_GOALS  = ci signoff own-checks eco-source
+PROJECT_GOALS  = ci signoff own-checks own-checks-eco eco-source eco-build handoff
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
 
@@ -56,31 +82,61 @@ ci:
 	signoff run signoff/branch.toml --early build/branch/place/placed.def --out $(CI_OUT)/branch_early
 	$(MAKE) -f tools/checks.mk checks-netlists reset-pins
 	signoff run signoff/combiner.toml --early build/checks/netlist/combiner.v --out $(CI_OUT)/combiner_early
+	$(MAKE) eco-source
+	signoff run signoff/combiner_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/combiner_eco
+	signoff run signoff/branch_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/branch_eco
 
-# Every level from a clean checkout to GDS, its whole sign-off run, then the
-# project's own checks on the final netlists.
+# Every level from a clean checkout to GDS, before and after the ECO, each
+# with its whole sign-off run at the release bars, then the project's own
+# checks on the final netlists of each, and the hand-off views.
+SIGNOFF_FLAGS ?= --release
+
 signoff:
-	$(MAKE) DESIGN=branch all gate level-signoff
-	$(MAKE) DESIGN=combiner all gate level-signoff
+	$(MAKE) DESIGN=branch all gate level-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) DESIGN=combiner all gate level-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) own-checks
+	$(MAKE) eco-build
+	signoff run signoff/branch_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/combiner_eco.toml $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks-eco
+	$(MAKE) handoff
 
 # Flat timing runs with both copies of the standard-cell Liberty: the
 # platform's, which layout and sign-off read, and the kit's own, which an
 # integrator may read instead.
 KIT_CELL_LIBERTY_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
+# The own checks of one pair of levels: $(call own_checks,BRANCH,COMBINER,SUFFIX)
 # Flat timing reads each level's netlist and parasitics from its whole
-# sign-off run.
-FLAT_RUNS = FLAT_BRANCH_RUN=build/signoff/branch FLAT_COMBINER_RUN=build/signoff/combiner
+# sign-off run, and the scan check the chain lengths from each layout's log.
+define own_checks
+	$(MAKE) -f tools/checks.mk checks CHECKS_OUT=build/checks$(3) \
+	  LOOP_SOURCES="build/$(1)/final/final.v build/$(2)/final/final.v" \
+	  RESET_SOURCES="build/$(1)/final/final.v build/$(2)/final/final.v" \
+	  RESET_PIN_NETLISTS="build/$(1)/final/final.v build/$(2)/final/final.v"
+	$(MAKE) -f tools/scan.mk scan-shift SCAN_OUT=build/scan$(3) \
+	  SCAN_BRANCH_NETLIST=build/$(1)/final/final.v SCAN_COMBINER_NETLIST=build/$(2)/final/final.v \
+	  SCAN_PARTITION=build/$(1)/final/final.v $(SCAN_REPORTS$(3))
+	$(MAKE) -f tools/flat.mk flat-timing FLAT_OUT=build/flat$(3) \
+	  FLAT_BRANCH_FOLDER=build/$(1) FLAT_COMBINER_FOLDER=build/$(2) \
+	  FLAT_BRANCH_RUN=build/signoff/$(1) FLAT_COMBINER_RUN=build/signoff/$(2)
+	$(MAKE) -f tools/flat.mk flat-timing FLAT_OUT=build/flat$(3)_kit \
+	  FLAT_BRANCH_FOLDER=build/$(1) FLAT_COMBINER_FOLDER=build/$(2) \
+	  FLAT_BRANCH_RUN=build/signoff/$(1) FLAT_COMBINER_RUN=build/signoff/$(2) \
+	  FLAT_CELL_LIBERTY_DIR=$(KIT_CELL_LIBERTY_DIR)
+endef
+
+# The ECO's chains are stitched by the ECO's placement step, whose log gives
+# their lengths. The top's own chains come from its unchanged layout.
+SCAN_REPORTS_eco = SCAN_BRANCH_REPORT=build/branch_eco/2_place.log
 
 own-checks:
 	$(MAKE) -f tools/sim.mk sim-four-state
-	$(MAKE) -f tools/checks.mk checks LOOP_SOURCES="$(LEVEL_NETLISTS)" \
-	  RESET_SOURCES="$(LEVEL_NETLISTS)" RESET_PIN_NETLISTS="$(LEVEL_NETLISTS)"
-	$(MAKE) -f tools/scan.mk scan-shift
-	$(MAKE) -f tools/flat.mk flat-timing $(FLAT_RUNS)
-	$(MAKE) -f tools/flat.mk flat-timing $(FLAT_RUNS) FLAT_OUT=build/flat_kit \
-	  FLAT_CELL_LIBERTY_DIR=$(KIT_CELL_LIBERTY_DIR)
+	$(call own_checks,branch,combiner,)
+
+own-checks-eco:
+	$(MAKE) -f tools/sim.mk sim-four-state SIM_DESIGN=designs/combiner_eco.json SIM_OUT=build/sim_eco
+	$(call own_checks,branch_eco,combiner_eco,_eco)
 
 else
 
@@ -191,12 +247,16 @@ early: $(BUILD)/place/placed.def
 # The whole run of a level writes to build/signoff/NAME, where the top's
 # check of its partition finds it.
 level-signoff: $(FINAL_FILES) $(VIEW_FILES)
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt \
 	  $(BUILD)/route $(FINAL) $(BUILD)/views $(BUILD)/views_sdc $(BUILD)/equivalence \
 	  $(BUILD)/equivalence_final $(BUILD)/early $(STAMP_DIR)
 include tools/top.mk
+include tools/eco_top.mk
+ifeq ($(DESIGN),branch)
+include tools/eco.mk
+endif
 
 endif

@@ -53,22 +53,64 @@ domain, so no lockup latch is needed between them.
 5 Hand-off views
 ================
 
-The views of the top are built by ``make DESIGN=combiner finish views``
-from the committed sources, after the partition's own (``DESIGN=branch``).
-They are listed in the following table.
+``make handoff`` builds the views of both levels, before and after the ECO,
+from the finished layouts, into ``build/handoff/LEVEL``, where LEVEL is
+``branch``, ``combiner``, ``branch_eco`` or ``combiner_eco``. Each folder holds
+a manifest with the checksum of every file. The views are listed in the
+following table, for a design D (``branch`` or ``combiner``).
 
-==========  ===============================================================
-View        File
-==========  ===============================================================
-GDS         ``build/combiner/final/final.gds``, partitions merged
-LEF         ``build/combiner/views/combiner.lef``
-Liberty     ``build/combiner/views/combiner_{slow,typ,fast}.lib``
-Netlist     ``build/combiner/final/final.v``
-SPEF        ``build/combiner/final/{slow,typ,fast}.spef``
-SDC         ``constraints/combiner/func.sdc`` and ``shift.sdc``
-==========  ===============================================================
+==================  ===========================  ======================================
+View                File                         Corner or mode
+==================  ===========================  ======================================
+GDS                 ``D.gds``                    Partitions merged at the top
+LEF abstract        ``D.lef``
+Liberty             ``D_slow.lib``,              slow 1.08 V 125 C, typical 1.20 V
+                    ``D_typ.lib``,               25 C, fast 1.32 V -40 C, each written
+                    ``D_fast.lib``               in a session of its own
+Routed netlist      ``D.v``
+SPEF                ``D_slow.spef``,             Max, nominal and min RC
+                    ``D_typ.spef``,
+                    ``D_fast.spef``
+SDC                 ``D_MODE_CORNER.sdc``        ``func`` and ``shift``, each corner
+Partition budget    ``branch_budget.csv``        Each port's share and the clock
+                                                 latency it assumes
+Manifest            ``manifest.txt``
+==================  ===========================  ======================================
 
-The partition's views lie under ``build/branch`` in the same places. Its
-budget file is ``constraints/branch/ports.sdc``, which gives every data,
-configuration and scan port 60% of the period outside the partition. The SRAM's timing comes
-from the kit's Liberty views of the macro, which are taken as given.
+The committed mode constraints (``constraints/LEVEL/func.sdc`` and
+``shift.sdc``) take the port budgets from the sign-off command's helper,
+which counts them from the mean clock arrival at the registers. The hand-off
+SDC is written from them on the routed layout with the budgets resolved: it
+names the register whose clock arrival is nearest the mean as the reference
+pin of every port delay, and reads without the helper. That register
+differs by corner, so each mode has one file for each corner.
+
+The partition's budget gives the top 60% of the period outside every data,
+configuration, reset and scan port, and the partition 40%. The budget file
+states it for each port, with the mean clock arrival at the partition's
+registers that it assumes at each corner. The SRAM's timing comes from the
+kit's Liberty views of the macro, which are taken as given.
+
+6 The ECO
+=========
+
+The late change adds leakage to the conjugate taps of each partition, set
+by a new register ``LEAK`` in word 3 of each partition window (field
+``leak_shift``, 0 to 15, 0 off, reset by ``rst_n`` only). It is an ECO on the
+routed partition: outline, pins and SRAM placement are unchanged, and the
+top's own layout is the signed-off one with the ECO partition's views and
+stream. The ECO's specification is the patch in ``eco/``, and its record is
+in ``runs/``.
+
+7 What the integrator must keep
+===============================
+
+* ``clk`` and ``aclk`` from one source and balanced at the block's pins as
+  two leaves of one tree (section 2).
+* The port budgets: 2.9 ns outside every branch and symbol port, 8.0 ns
+  each way on the AXI4-Lite port, and within the block the partition's
+  budget above.
+* ``rst_n`` and ``aresetn`` as asynchronous active-low inputs (section 3),
+  and ``test_mode`` and ``scan_en`` at 0 in function (section 4).
+* The views of one release together: the ``combiner_eco`` views contain the
+  ECO partition, and those of ``combiner`` the frozen one.
