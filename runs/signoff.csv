@@ -12,6 +12,19 @@ branch,setup_slack_ns,0.335982
 branch,synth_cells,16990
 branch,timed_endpoints,5588
 branch,wire_length_um,777462
+branch_eco,bench_cycles_per_symbol,2
+branch_eco,cell_area_um2,283576
+branch_eco,core_area_um2,665350
+branch_eco,die_area_um2,684129
+branch_eco,excepted_endpoints,0
+branch_eco,exceptions,2
+branch_eco,hold_slack_ns,0.064434
+branch_eco,period_ns,7.272
+branch_eco,power_mw,24.321
+branch_eco,setup_slack_ns,0.149345
+branch_eco,synth_cells,18620
+branch_eco,timed_endpoints,5606
+branch_eco,wire_length_um,880584
 combiner,bench_cycles_per_symbol,2
 combiner,cell_area_um2,415755
 combiner,core_area_um2,711726
