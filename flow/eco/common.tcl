@@ -9,6 +9,16 @@ set ::eco_dir $::env(ECO_DIR)
 set ::eco_flow [file dirname [info script]]
 set ::eco_state_masters {sg13g2_*df* sg13g2_dlh* sg13g2_dll* sg13g2_*lgcp* sg13g2_sighold}
 
+# Settings of the place and route tool's own
+# A hook may give options for its placement and repair commands, and a
+# procedure that sets its repair up once the design is loaded.
+set ::eco_placement_options {}
+set ::eco_repair_options {}
+proc eco_repair_settings { } { }
+if { [info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) != "" } {
+  source $::env(ECO_REPAIR_HOOK)
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -370,7 +380,7 @@ proc place_changed { spread } {
   }
   detailed_placement
   if { $spread } {
-    improve_placement -skip_placing_again
+    improve_placement {*}$::eco_placement_options
   }
 
   foreach inst $held {

@@ -29,14 +29,12 @@ global_route -end_incremental
 # The flow leaves scan_en free, so the new hops of the scan chains get
 # their hold repair in the same pass. The repair moves no cells, and each
 # round is timed on the global routes of the round before.
-# The changed cones hold the partition's longest paths, and the little area
-# that they take is worth spending there.
-set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -effort $::env(ECO_REPAIR_EFFORT) -keep_cones 1
+eco_repair_settings
 for { set round 0 } { $round < $::env(ECO_REPAIR_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -skip_cell_moves -skip_placing_again -verbose
+    {*}$::eco_repair_options -verbose
   place_changed 0
   global_route -end_incremental
 }

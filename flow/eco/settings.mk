@@ -33,8 +33,6 @@ export ECO_TIE_CELLS    = sg13g2_tiehi sg13g2_tielo
 # Setup slack aimed for on global routes, in ns, and the rounds of repair
 export ECO_SETUP_MARGIN    = 0.1
 export ECO_REPAIR_ROUNDS   = 2
-export ECO_AREA_PER_PERIOD = 0
-export ECO_REPAIR_EFFORT   = high
 
 # ----------------------------------------------------------------------------
 # Clock and scan
