@@ -39,3 +39,17 @@ combiner,setup_slack_ns,0.720921
 combiner,synth_cells,27008
 combiner,timed_endpoints,10064
 combiner,wire_length_um,1.61034e+06
+combiner_eco,bench_cycles_per_symbol,2
+combiner_eco,cell_area_um2,415755
+combiner_eco,core_area_um2,711726
+combiner_eco,die_area_um2,3.77196e+06
+combiner_eco,excepted_endpoints,110
+combiner_eco,exceptions,6
+combiner_eco,hold_slack_ns,0.078321
+combiner_eco,max_delays_ns,61.816
+combiner_eco,period_ns,7.272
+combiner_eco,power_mw,120.464
+combiner_eco,setup_slack_ns,0.720921
+combiner_eco,synth_cells,27008
+combiner_eco,timed_endpoints,10064
+combiner_eco,wire_length_um,1.61034e+06
