@@ -41,16 +41,18 @@ eco-source:
 # The patched partition is synthesized into its own build folder, its
 # changed cones are brought into the frozen partition's routed database, and
 # the top takes the ECO partition's views and stream.
+# Its steps run on four threads whatever THREADS says, so that they repeat
+# exactly.
 ECO_RTL   = $(CURDIR)/$(ECO_SOURCE)/rtl
 ECO_BUILD = build/branch_eco
 
 .PHONY: eco-build
 eco-build: eco-source
-	$(MAKE) DESIGN=branch BUILD=$(ECO_BUILD) VERILOG_FILES="$(ECO_RTL)/coshocton_pkg.sv $(ECO_RTL)/branch.sv" \
-	  RTL_LIBRARY_DIR=$(ECO_RTL) synth
-	$(MAKE) DESIGN=branch ECO_START=build/branch/final/final.odb ECO_NETLIST=$(ECO_BUILD)/synth/branch.v \
-	  ECO_OUT=$(ECO_BUILD) eco eco-views
-	$(MAKE) DESIGN=combiner BRANCH_BUILD=$(CURDIR)/$(ECO_BUILD) eco-top
+	$(MAKE) DESIGN=branch THREADS=4 BUILD=$(ECO_BUILD) \
+	  VERILOG_FILES="$(ECO_RTL)/coshocton_pkg.sv $(ECO_RTL)/branch.sv" RTL_LIBRARY_DIR=$(ECO_RTL) synth
+	$(MAKE) DESIGN=branch THREADS=4 ECO_START=build/branch/final/final.odb \
+	  ECO_NETLIST=$(ECO_BUILD)/synth/branch.v ECO_OUT=$(ECO_BUILD) eco eco-views
+	$(MAKE) DESIGN=combiner THREADS=4 BRANCH_BUILD=$(CURDIR)/$(ECO_BUILD) eco-top
 
 # ----------------------------------------------------------------------------
 # Hand-off
