@@ -137,3 +137,36 @@ exist at that stage.
      - -
      - -
      - ``08-liberty-margins.rst``
+   * - 09
+     - branch_eco
+     - ce740dc
+     - ECO, sign-off, SIGNOFF PASS
+     - +0.149
+     - 0
+     - +0.064
+     - -
+     - 0
+     - 283,576 + 115,041
+     - ``09-eco.rst``
+   * - 09
+     - combiner_eco
+     - 984f026
+     - ECO, sign-off, frozen check failed
+     - +0.721
+     - 0
+     - +0.078
+     - -
+     - 0
+     - 415,755 + 4 partitions
+     - ``09-eco.rst``
+   * - 09
+     - both ECO
+     - 984f026
+     - Flat timing, both Liberty copies
+     - +0.280 / +0.024 (flat)
+     - 0
+     - +0.065 / +0.024 (flat)
+     - -
+     - -
+     - -
+     - ``09-eco.rst``
