@@ -40,7 +40,12 @@ the frozen partition's routed database (run 08):
   the finish extracted each corner and merged the stream.
 
 The stage takes about 90 seconds on four threads. The top keeps its layout
-and takes the ECO partition's abstract, views and stream.
+and takes the ECO partition's abstract, views and stream. The partition
+after the ECO is shown below, from its final stream; the frozen one is
+``branch-final.png``.
+
+.. image:: branch-eco.png
+   :width: 320
 
 3 Timing
 ========
