@@ -114,3 +114,19 @@ in ``runs/``.
   and ``test_mode`` and ``scan_en`` at 0 in function (section 4).
 * The views of one release together: the ``combiner_eco`` views contain the
   ECO partition, and those of ``combiner`` the frozen one.
+
+8 Signed-off layouts
+====================
+
+The layouts that were signed off are listed in the following table. Run 10
+rebuilt all four from a clean clone of the release commit, byte for byte
+the layouts of runs 08 and 09.
+
+================  ==========================  ===============  ==============
+Level             Contents                    Runs             Commit
+================  ==========================  ===============  ==============
+``branch``        Frozen partition            08, 10           b5f4e4d (1.0)
+``combiner``      Top with frozen partitions  08, 10           b5f4e4d (1.0)
+``branch_eco``    Partition after the ECO     09, 10           b5f4e4d (1.0)
+``combiner_eco``  Top with ECO partitions     09, 10           b5f4e4d (1.0)
+================  ==========================  ===============  ==============

@@ -170,3 +170,15 @@ exist at that stage.
      - -
      - -
      - ``09-eco.rst``
+   * - 10
+     - all four
+     - b5f4e4d
+     - make signoff from a clean clone, release bars, SIGNOFF PASS at
+       every level
+     - as runs 08, 09
+     - 0
+     - as runs 08, 09
+     - -
+     - 0
+     - as runs 08, 09
+     - ``10-release.rst``
