@@ -137,25 +137,31 @@ eco-frozen: $(ECO_DIR)/4_route.odb
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The ECO's netlist against the patched RTL, with the job of the flow's own
-# netlists and the hints of the ECO's synthesis. eqcheck refuses paths
-# through a symbolic link, so it runs in the real output folder.
-ECO_RTL_DIR     ?= build/eco/source/rtl
-ECO_EQUIVALENCE  = $(realpath $(ECO_DIR))/equivalence
+# The ECO's netlist holds cones of two syntheses, so no one synthesis's
+# stages guide a proof against the patched RTL. The chain is proved in two
+# steps instead: the patched RTL against the ECO's synthesis netlist, by the
+# flow's own job with that synthesis's stages (equivalence_synth, run from
+# the ECO's synthesis folder), and that netlist against the routed ECO
+# netlist, gate to gate, here. The real folder is looked up when the job
+# starts, since eqcheck refuses paths through a symbolic link.
+ECO_EQUIVALENCE = $(ECO_DIR)/equivalence_layout
 
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_FINAL)/final.v
-	rm -rf $(ECO_EQUIVALENCE)
-	mkdir -p $(ECO_EQUIVALENCE)/in
-	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
-	  -y $(ECO_RTL_DIR) +libext+.sv --findings $(ECO_EQUIVALENCE)/in/findings.txt \
-	  -o $(ECO_EQUIVALENCE)/in/reference.v $(addprefix $(ECO_RTL_DIR)/,$(notdir $(VERILOG_FILES)))
-	$(PYTHON) tools/eqcheck/remove_ports.py $< $(ECO_EQUIVALENCE)/in/netlist.v scan_out
-	cp -r $(dir $(ECO_NETLIST))stages $(ECO_EQUIVALENCE)/in/stages
-	cp $(SLOW_LIB_FILES) $(ECO_EQUIVALENCE)/in/
+$(ECO_EQUIVALENCE)/result.txt: ECO_EQUIVALENCE_HOME = $(realpath $(ECO_DIR))/equivalence_layout
+$(ECO_EQUIVALENCE)/result.txt: $(ECO_FINAL)/final.v $(ECO_NETLIST) tools/eqcheck/gates.yaml.in \
+                               tools/eqcheck/remove_ports.py
+	@test -d "$(realpath $(ECO_DIR))" || { echo "No ECO folder $(ECO_DIR)."; exit 1; }
+	rm -rf $(ECO_EQUIVALENCE_HOME)
+	mkdir -p $(ECO_EQUIVALENCE_HOME)/in
+	$(PYTHON) tools/eqcheck/remove_ports.py $(ECO_NETLIST) $(ECO_EQUIVALENCE_HOME)/in/golden.v scan_out
+	$(PYTHON) tools/eqcheck/remove_ports.py $< $(ECO_EQUIVALENCE_HOME)/in/netlist.v scan_out
+	echo '/* none: the SRAMs are library cells, compared at their pins */' > $(ECO_EQUIVALENCE_HOME)/in/boxes.txt
+	cp $(SLOW_LIB_FILES) $(ECO_EQUIVALENCE_HOME)/in/
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(ECO_THREADS)|' \
 	  -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIB_FILES),'in/$(notdir $(lib))',)|" \
 	  -e "s|@CLOCKS@|$(foreach clock,$(EQUIVALENCE_CLOCKS),'$(clock)',)|" \
 	  -e 's|@CONTROL_RULE@|$(EQUIVALENCE_CONTROL_RULE)|' -e 's|,\]|]|' \
-	  tools/eqcheck/job.yaml.in > $(ECO_EQUIVALENCE)/job.yaml
-	cd $(ECO_EQUIVALENCE) && $(EQUIVALENCE) --config job.yaml | tee result.txt
+	  tools/eqcheck/gates.yaml.in > $(ECO_EQUIVALENCE_HOME)/job.yaml
+	cd $(ECO_EQUIVALENCE_HOME) && $(EQUIVALENCE) --config job.yaml | tee result.txt
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQUIVALENCE)/result.txt

@@ -7,7 +7,6 @@
 # is held off: scan_en is 0, and scan_out is left out of both designs. The
 # top's partitions come from their timing views, so both designs hold them
 # as boxes that are compared at their pins.
-EQCHECK_HOME = $(realpath $(dir $(BUILD)))/$(DESIGN)
 
 # Clocks of each level
 # With more than one clock the pulse rule ends without an answer, so it is
@@ -21,29 +20,36 @@ EQUIVALENCE_CONTROL_RULE    = $(if $(word 2,$(EQUIVALENCE_CLOCKS)),off,on)
 $(eval $(call stamp_rule,equivalence,tools/eqcheck/job.yaml.in tools/eqcheck/remove_ports.py))
 
 # $(call equivalence_rule,FOLDER,NETLIST)
+# The real folder is looked up when the job starts. Looked up when make reads
+# this file, it is empty on a first build, which has no build folder yet.
 define equivalence_rule
+$(BUILD)/$(1)/result.txt: EQCHECK_HOME = $$(realpath $(BUILD))
 $(BUILD)/$(1)/result.txt: $(2) $(BUILD)/synth/$(DESIGN).v $(call stamp,equivalence)
 	@test -n "$(EQUIVALENCE_CLOCKS)" || { echo "No equivalence clocks for $(DESIGN)."; exit 1; }
-	rm -rf $(EQCHECK_HOME)/$(1)
-	mkdir -p $(EQCHECK_HOME)/$(1)/in
+	@test -d "$$(EQCHECK_HOME)" || { echo "No build folder for $(DESIGN)."; exit 1; }
+	rm -rf $$(EQCHECK_HOME)/$(1)
+	mkdir -p $$(EQCHECK_HOME)/$(1)/in
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
-	  -y $(RTL_LIBRARY_DIR) +libext+.sv --findings $(EQCHECK_HOME)/$(1)/in/findings.txt \
-	  -o $(EQCHECK_HOME)/$(1)/in/reference.v $(VERILOG_FILES)
-	$(PYTHON) tools/eqcheck/remove_ports.py $(2) $(EQCHECK_HOME)/$(1)/in/netlist.v scan_out
-	cp -r $(BUILD)/synth/stages $(EQCHECK_HOME)/$(1)/in/stages
-	cp $(SLOW_LIB_FILES) $(EQCHECK_HOME)/$(1)/in/
+	  -y $(RTL_LIBRARY_DIR) +libext+.sv --findings $$(EQCHECK_HOME)/$(1)/in/findings.txt \
+	  -o $$(EQCHECK_HOME)/$(1)/in/reference.v $(VERILOG_FILES)
+	$(PYTHON) tools/eqcheck/remove_ports.py $(2) $$(EQCHECK_HOME)/$(1)/in/netlist.v scan_out
+	cp -r $(BUILD)/synth/stages $$(EQCHECK_HOME)/$(1)/in/stages
+	cp $(SLOW_LIB_FILES) $$(EQCHECK_HOME)/$(1)/in/
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIB_FILES),'in/$(notdir $(lib))',)|" \
 	  -e "s|@CLOCKS@|$(foreach clock,$(EQUIVALENCE_CLOCKS),'$(clock)',)|" \
 	  -e 's|@CONTROL_RULE@|$(EQUIVALENCE_CONTROL_RULE)|' -e 's|,\]|]|' \
-	  tools/eqcheck/job.yaml.in > $(EQCHECK_HOME)/$(1)/job.yaml
-	cd $(EQCHECK_HOME)/$(1) && $(EQUIVALENCE) --config job.yaml | tee result.txt
+	  tools/eqcheck/job.yaml.in > $$(EQCHECK_HOME)/$(1)/job.yaml
+	cd $$(EQCHECK_HOME)/$(1) && $(EQUIVALENCE) --config job.yaml | tee result.txt
 endef
 
 $(eval $(call equivalence_rule,equivalence,$(BUILD)/place/placed.v))
 $(eval $(call equivalence_rule,equivalence_final,$(FINAL)/final.v))
+$(eval $(call equivalence_rule,equivalence_synth,$(BUILD)/synth/$(DESIGN).v))
 
-.PHONY: equivalence equivalence_place equivalence_final
+# The synthesis netlist's own job is the first step of the ECO's chain.
+.PHONY: equivalence equivalence_place equivalence_final equivalence_synth
 equivalence:       equivalence_place equivalence_final
 equivalence_place: $(BUILD)/equivalence/result.txt
 equivalence_final: $(BUILD)/equivalence_final/result.txt
+equivalence_synth: $(BUILD)/equivalence_synth/result.txt
