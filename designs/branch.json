@@ -25,26 +25,11 @@
     "sync": true
   },
   "bench": {
-    "top": "combiner_tb",
+    "top": "branch_tb",
     "files": [
-      "rtl/axi_lite_slave.sv",
-      "rtl/combiner.sv",
-      "rtl/config_bus_stage.sv",
-      "rtl/mse_estimator.sv",
-      "rtl/phase_tracker.sv",
-      "rtl/polarization_path.sv",
-      "rtl/register_file.sv",
-      "rtl/reset_sequencer.sv",
-      "rtl/reset_synchronizer.sv",
-      "rtl/saturate.sv",
-      "rtl/sine_table.sv",
-      "rtl/slicer.sv",
-      "rtl/stream_input.sv",
-      "rtl/symbol_output.sv",
-      "tb/combiner_tb.sv"
+      "tb/branch_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_branch_h_main",
     "data": [
       "tests/cases"
     ],

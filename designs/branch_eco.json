@@ -25,44 +25,29 @@
     "sync": true
   },
   "bench": {
-    "top": "combiner_tb",
+    "top": "branch_tb",
     "files": [
-      "build/eco/source/rtl/axi_lite_slave.sv",
-      "build/eco/source/rtl/combiner.sv",
-      "build/eco/source/rtl/config_bus_stage.sv",
-      "build/eco/source/rtl/mse_estimator.sv",
-      "build/eco/source/rtl/phase_tracker.sv",
-      "build/eco/source/rtl/polarization_path.sv",
-      "build/eco/source/rtl/register_file.sv",
-      "build/eco/source/rtl/reset_sequencer.sv",
-      "build/eco/source/rtl/reset_synchronizer.sv",
-      "build/eco/source/rtl/saturate.sv",
-      "build/eco/source/rtl/sine_table.sv",
-      "build/eco/source/rtl/slicer.sv",
-      "build/eco/source/rtl/stream_input.sv",
-      "build/eco/source/rtl/symbol_output.sv",
-      "build/eco/source/tb/combiner_tb.sv"
+      "build/eco/source/tb/branch_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_branch_h_main",
     "data": [
       "build/eco/source/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "seconds": 3,
     "plusargs": [
-      "+test=workload +cases=build/eco/source/tests/cases",
-      "+test=adapt +cases=build/eco/source/tests/cases",
-      "+test=delay +cases=build/eco/source/tests/cases",
-      "+test=tapwrite +cases=build/eco/source/tests/cases",
-      "+test=core_reset +cases=build/eco/source/tests/cases",
-      "+test=axi_reset +cases=build/eco/source/tests/cases",
-      "+test=lone +cases=build/eco/source/tests/cases",
-      "+test=registers +cases=build/eco/source/tests/cases",
-      "+test=orders +cases=build/eco/source/tests/cases",
-      "+test=gaps +cases=build/eco/source/tests/cases",
-      "+test=overload +cases=build/eco/source/tests/cases",
-      "+test=leakage +cases=build/eco/source/tests/cases"
+      "+test=workload +cases=build/eco/source/tests/cases/branch",
+      "+test=adapt +cases=build/eco/source/tests/cases/branch",
+      "+test=delay +cases=build/eco/source/tests/cases/branch",
+      "+test=tapwrite +cases=build/eco/source/tests/cases/branch",
+      "+test=core_reset +cases=build/eco/source/tests/cases/branch",
+      "+test=axi_reset +cases=build/eco/source/tests/cases/branch",
+      "+test=lone +cases=build/eco/source/tests/cases/branch",
+      "+test=registers +cases=build/eco/source/tests/cases/branch",
+      "+test=orders +cases=build/eco/source/tests/cases/branch",
+      "+test=gaps +cases=build/eco/source/tests/cases/branch",
+      "+test=overload +cases=build/eco/source/tests/cases/branch",
+      "+test=leakage +cases=build/eco/source/tests/cases/branch"
     ]
   },
   "spec": "build/eco/source/doc/plan.rst",

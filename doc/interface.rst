@@ -96,6 +96,13 @@ A write takes effect from cycle c+1. A read returns, in the
 cycle c, with ``cfg_read_valid`` high for that cycle. A read and a write in
 the same cycle both act, and the read returns the old value.
 
+``filtered_data`` is defined only in cycles with ``filtered_valid`` high.
+The error of a symbol must be on the ``error_*`` port exactly 8 cycles after
+the symbol's ``filtered_valid`` cycle. An error that comes in any other cycle
+is ignored. A symbol whose error does not come gives no update, so every tap
+keeps its value for it, and the next symbol's update uses that symbol's own
+error and samples.
+
 3 Address map
 =============
 

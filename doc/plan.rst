@@ -335,9 +335,14 @@ symbol and holds through a core reset.
 The error of symbol n stands in the partition's error port register in cycle
 14. An error in cycle t is paired with the regressors x[2n] to
 x[2n-TAPS+1] of the symbol whose x[2n] stood in the read register in cycle t-14.
-An error in a cycle with no such symbol is ignored. Each tap has the four
-products P1 = e_I x_I, P2 = e_Q x_Q, P3 = e_I x_Q and P4 = e_Q x_I, and
-2 x TAPS multipliers form them over two cycles, the first half (counted by
+An error in a cycle with no such symbol is ignored. A symbol with no error in
+its cycle 14 gives no update, so both tap sets keep their values for it, and
+the symbols after it are paired with their own errors. The top sends an error
+for every symbol that a running partition holds, so only logic other than
+this top can leave a symbol without one.
+
+Each tap has the four products P1 = e_I x_I, P2 = e_Q x_Q, P3 = e_I x_Q and
+P4 = e_Q x_I, and 2 x TAPS multipliers form them over two cycles, the first half (counted by
 tap, then P1 to P4) in cycle 14 and the second half in cycle 15. The
 accumulators are written at the end of cycle 16 and hold the new values from
 cycle 17::
@@ -503,6 +508,11 @@ prefixes ``sample_``, ``filtered_``, ``error_``, ``cfg_``, ``scan_`` and
 ``test_mode``. The combiner has the clocks ``clk`` and ``aclk`` and the port
 prefixes ``rx_``, ``sym_``, ``s_axi_``, ``scan_`` and ``test_mode``. The
 workload run of the top's testbench prints ``FIGURE cycles_per_symbol``.
+
+The partition's configurations use a testbench of their own, which drives
+one partition at its ports with the port traffic of all four partitions in
+the top's runs. The top sends an error for every symbol, so only there can a
+symbol be left without its error (section 4.5).
 
 The project's own scripts measure starting utilization, clock skew,
 insertion delay, flat timing across both levels and the decision-error loop.

@@ -56,6 +56,24 @@ class Outputs:
     s_axi_rresp: int = 0
 
 
+@dataclass
+class PartitionPorts:
+    """One partition's port inputs and outputs in one cycle."""
+    rst_n: int = 0
+    sample_valid: int = 0
+    sample_data: int = 0
+    error_valid: int = 0
+    error_data: int = 0
+    cfg_write: int = 0
+    cfg_read: int = 0
+    cfg_address: int = 0
+    cfg_write_data: int = 0
+    filtered_valid: int = 0
+    filtered_data: int = 0
+    cfg_read_valid: int = 0
+    cfg_read_data: int = 0
+
+
 class Combiner:
     def __init__(self):
         self.cycle = 0
@@ -64,6 +82,7 @@ class Combiner:
         self.sequencer = ResetSequencer()
         self.stream = StreamInput()
         self.branches = [Branch(name) for name in BRANCH_NAMES]
+        self.partition_ports = [PartitionPorts() for _ in BRANCH_NAMES]
         self.paths = [PolarizationPath("h"), PolarizationPath("v")]
         self.registers = RegisterFile()
         self.slave = AxiLiteSlave()
@@ -98,7 +117,7 @@ class Combiner:
             s_axi_rresp=slave.rresp,
         )
 
-    def step(self, inputs):
+    def step(self, inputs, withheld=()):
         cycle = self.cycle
         sequencer = self.sequencer
         registers = self.registers
@@ -140,6 +159,8 @@ class Combiner:
         )
         for index, branch in enumerate(branches):
             error = errors[index >> 1]
+            error_valid = int(error is not None and index not in withheld)
+            error_data = 0 if error is None else error
             if cfg is not None and cfg[1] == index:
                 cfg_write = cfg[0]
                 cfg_read = 1 - cfg[0]
@@ -152,8 +173,23 @@ class Combiner:
                 cfg_data = 0
             branch.step(
                 branch_reset, sample_valid[index], sample_data[index],
-                int(error is not None), 0 if error is None else error,
+                error_valid, error_data,
                 cfg_write, cfg_read, cfg_address, cfg_data, cycle,
+            )
+            self.partition_ports[index] = PartitionPorts(
+                rst_n=1 - branch_reset,
+                sample_valid=sample_valid[index],
+                sample_data=sample_data[index],
+                error_valid=error_valid,
+                error_data=error_data,
+                cfg_write=cfg_write,
+                cfg_read=cfg_read,
+                cfg_address=cfg_address,
+                cfg_write_data=cfg_data,
+                filtered_valid=filtered[index][0],
+                filtered_data=filtered[index][1],
+                cfg_read_valid=read_returns[index][0],
+                cfg_read_data=read_returns[index][1],
             )
         for index, path in enumerate(paths):
             main = filtered[2 * index]
