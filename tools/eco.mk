@@ -142,8 +142,9 @@ eco-frozen: $(ECO_DIR)/4_route.odb
 # steps instead: the patched RTL against the ECO's synthesis netlist, by the
 # flow's own job with that synthesis's stages (equivalence_synth, run from
 # the ECO's synthesis folder), and that netlist against the routed ECO
-# netlist, gate to gate, here. The real folder is looked up when the job
-# starts, since eqcheck refuses paths through a symbolic link.
+# netlist, gate to gate (eco-equivalence-layout). The real folder is looked
+# up when the job starts, since eqcheck refuses paths through a symbolic
+# link.
 ECO_EQUIVALENCE = $(ECO_DIR)/equivalence_layout
 
 $(ECO_EQUIVALENCE)/result.txt: ECO_EQUIVALENCE_HOME = $(realpath $(ECO_DIR))/equivalence_layout
@@ -163,5 +164,5 @@ $(ECO_EQUIVALENCE)/result.txt: $(ECO_FINAL)/final.v $(ECO_NETLIST) tools/eqcheck
 	  tools/eqcheck/gates.yaml.in > $(ECO_EQUIVALENCE_HOME)/job.yaml
 	cd $(ECO_EQUIVALENCE_HOME) && $(EQUIVALENCE) --config job.yaml | tee result.txt
 
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_EQUIVALENCE)/result.txt
+.PHONY: eco-equivalence-layout
+eco-equivalence-layout: $(ECO_EQUIVALENCE)/result.txt
