@@ -45,14 +45,23 @@ eco-source:
 # exactly.
 ECO_RTL   = $(CURDIR)/$(ECO_SOURCE)/rtl
 ECO_BUILD = build/branch_eco
+ECO_SYNTH = DESIGN=branch THREADS=4 BUILD=$(ECO_BUILD) \
+            VERILOG_FILES="$(ECO_RTL)/coshocton_pkg.sv $(ECO_RTL)/branch.sv" RTL_LIBRARY_DIR=$(ECO_RTL)
 
-.PHONY: eco-build
+.PHONY: eco-build eco-equivalence
 eco-build: eco-source
-	$(MAKE) DESIGN=branch THREADS=4 BUILD=$(ECO_BUILD) \
-	  VERILOG_FILES="$(ECO_RTL)/coshocton_pkg.sv $(ECO_RTL)/branch.sv" RTL_LIBRARY_DIR=$(ECO_RTL) synth
+	$(MAKE) $(ECO_SYNTH) synth
 	$(MAKE) DESIGN=branch THREADS=4 ECO_START=build/branch/final/final.odb \
 	  ECO_NETLIST=$(ECO_BUILD)/synth/branch.v ECO_OUT=$(ECO_BUILD) eco eco-views
 	$(MAKE) DESIGN=combiner THREADS=4 BRANCH_BUILD=$(CURDIR)/$(ECO_BUILD) eco-top
+
+# The ECO's routed netlist against the patched RTL, in two steps: the RTL
+# against the ECO's synthesis netlist, and that netlist against the routed
+# one, gate to gate
+eco-equivalence:
+	$(MAKE) $(ECO_SYNTH) equivalence_synth
+	$(MAKE) DESIGN=branch THREADS=4 ECO_NETLIST=$(ECO_BUILD)/synth/branch.v ECO_OUT=$(ECO_BUILD) \
+	  eco-equivalence-layout
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -68,7 +77,7 @@ handoff:
 # ----------------------------------------------------------------------------
 # These goals include no level's settings, so the settings that one level
 # exports never reach the make call of the other.
-PROJECT_GOALS  = ci signoff own-checks own-checks-eco eco-source eco-build handoff
+PROJECT_GOALS  = ci signoff own-checks own-checks-eco eco-source eco-build eco-equivalence handoff
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
 
@@ -90,7 +99,8 @@ ci:
 
 # Every level from a clean checkout to GDS, before and after the ECO, each
 # with its whole sign-off run at the release bars, then the project's own
-# checks on the final netlists of each, and the hand-off views.
+# checks on the final netlists of each, the hand-off views and the ECO's
+# equivalence chain.
 SIGNOFF_FLAGS ?= --release
 
 signoff:
@@ -102,6 +112,7 @@ signoff:
 	signoff run signoff/combiner_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-eco
 	$(MAKE) handoff
+	$(MAKE) eco-equivalence
 
 # Flat timing runs with both copies of the standard-cell Liberty: the
 # platform's, which layout and sign-off read, and the kit's own, which an
