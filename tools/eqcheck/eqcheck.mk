@@ -17,6 +17,15 @@ EQUIVALENCE_CLOCKS_combiner = clk aclk
 EQUIVALENCE_CLOCKS          = $(EQUIVALENCE_CLOCKS_$(DESIGN))
 EQUIVALENCE_CONTROL_RULE    = $(if $(word 2,$(EQUIVALENCE_CLOCKS)),off,on)
 
+# Hints and budget
+# A job reads the stages of the synthesis that made its netlist, and the
+# folders in EQUIVALENCE_HINTS as well. A pass keeps its certificate in
+# keep/, which a later job may read as hints. Hints guide the search and are
+# not believed.
+EQUIVALENCE_HINTS  ?=
+EQUIVALENCE_BUDGET ?= 3600
+equivalence_hints   = 'in/stages',$(foreach hint,$(EQUIVALENCE_HINTS),'in/hint_$(subst /,_,$(hint))',)
+
 $(eval $(call stamp_rule,equivalence,tools/eqcheck/job.yaml.in tools/eqcheck/remove_ports.py))
 
 # $(call equivalence_rule,FOLDER,NETLIST)
@@ -34,13 +43,15 @@ $(BUILD)/$(1)/result.txt: $(2) $(BUILD)/synth/$(DESIGN).v $(call stamp,equivalen
 	  -o $$(EQCHECK_HOME)/$(1)/in/reference.v $(VERILOG_FILES)
 	$(PYTHON) tools/eqcheck/remove_ports.py $(2) $$(EQCHECK_HOME)/$(1)/in/netlist.v scan_out
 	cp -r $(BUILD)/synth/stages $$(EQCHECK_HOME)/$(1)/in/stages
+	$(foreach hint,$(EQUIVALENCE_HINTS),cp -r $(hint) $$(EQCHECK_HOME)/$(1)/in/hint_$(subst /,_,$(hint)) &&) true
 	cp $(SLOW_LIB_FILES) $$(EQCHECK_HOME)/$(1)/in/
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIB_FILES),'in/$(notdir $(lib))',)|" \
 	  -e "s|@CLOCKS@|$(foreach clock,$(EQUIVALENCE_CLOCKS),'$(clock)',)|" \
-	  -e 's|@CONTROL_RULE@|$(EQUIVALENCE_CONTROL_RULE)|' -e 's|,\]|]|' \
+	  -e 's|@CONTROL_RULE@|$(EQUIVALENCE_CONTROL_RULE)|' -e "s|@HINTS@|$(equivalence_hints)|" \
+	  -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' -e 's|,\]|]|' \
 	  tools/eqcheck/job.yaml.in > $$(EQCHECK_HOME)/$(1)/job.yaml
-	cd $$(EQCHECK_HOME)/$(1) && $(EQUIVALENCE) --config job.yaml | tee result.txt
+	cd $$(EQCHECK_HOME)/$(1) && $(EQUIVALENCE) --config job.yaml --keep keep | tee result.txt
 endef
 
 $(eval $(call equivalence_rule,equivalence,$(BUILD)/place/placed.v))
