@@ -55,13 +55,19 @@ eco-build: eco-source
 	  ECO_NETLIST=$(ECO_BUILD)/synth/branch.v ECO_OUT=$(ECO_BUILD) eco eco-views
 	$(MAKE) DESIGN=combiner THREADS=4 BRANCH_BUILD=$(CURDIR)/$(ECO_BUILD) eco-top
 
-# The ECO's routed netlist against the patched RTL, in two steps: the RTL
-# against the ECO's synthesis netlist, and that netlist against the routed
-# one, gate to gate
+# The ECO's routed netlist against the patched RTL, in two steps: the ECO's
+# synthesis netlist against the routed one, gate to gate, and the patched
+# RTL against that synthesis netlist. The second job also reads the frozen
+# synthesis's stages and the certificate of its own proof, which cover the
+# logic that the ECO left alone.
+ECO_EQUIVALENCE_HINTS = build/branch/synth/stages build/branch/equivalence_synth/keep
+
 eco-equivalence:
-	$(MAKE) $(ECO_SYNTH) equivalence_synth
 	$(MAKE) DESIGN=branch THREADS=4 ECO_NETLIST=$(ECO_BUILD)/synth/branch.v ECO_OUT=$(ECO_BUILD) \
 	  eco-equivalence-layout
+	$(MAKE) DESIGN=branch THREADS=4 equivalence_synth
+	$(MAKE) $(ECO_SYNTH) EQUIVALENCE_HINTS="$(ECO_EQUIVALENCE_HINTS)" EQUIVALENCE_BUDGET=1200 \
+	  equivalence_synth
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -241,3 +241,68 @@ given in the following table.
        record the timing of the layout.
      - The plan as the ECO patches it, section 11.1; ECO record in
        ``runs/``.
+
+5 Release review
+================
+
+The release was rebuilt as a new user would build it, from a fresh clone
+with no build folder and an empty HOME, and its reports were read again.
+The faults found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - With no build folder when ``make signoff`` starts, the partition's
+       two equivalence jobs ran in ``/branch/`` at the root of the file
+       system, because their folder was looked up when make read its
+       rules. Their result files were never written in the checkout, so
+       the jobs ran again on every call.
+     - Moderate
+     - Each job looks up its folder when it starts, and stops if the build
+       folder is missing.
+     - Run 11: a fresh clone with no build folder, after which nothing was
+       written outside the checkout, and a second make call ran no job.
+   * - 23
+     - ``error_port_valid`` stuck at 1 in the update pairing survived every
+       mutant run of the partition. The top sends an error for every symbol
+       that a running partition holds, and the partitions are reset one
+       cycle after the top, so a symbol whose error the top's reset clears
+       is cleared too. No stimulus at the block's ports leaves a symbol
+       without its error.
+     - Low
+     - The specification states that such a symbol gives no update. The
+       partition gets a testbench of its own, driven at its ports, whose
+       ``adapt`` run holds one error off ``h_main`` at its pairing cycle.
+     - The partition's ``adapt`` run; the mutant checks of ``branch`` and
+       ``branch_eco`` catch the mutant (CI and run 11).
+   * - 24
+     - The write pointer's reset, stuck off, survives every mutant run.
+     - None
+     - No change. Reads address the SRAMs relative to the write pointer,
+       and the fill count, which the reset and every ``DELAY`` write clear,
+       returns zero until D samples have been written since then. A pointer
+       that starts at p instead of 0 writes and reads the same samples at
+       addresses moved by p, so no output differs. The survivor stays
+       listed for that reason.
+     - The argument alone. No test can show the difference.
+   * - 25
+     - The project's own equivalence job of the ECO's routed netlist
+       against the patched RTL had no answer within an hour. That netlist
+       holds cones of two syntheses, so neither synthesis's stages guide
+       the whole proof.
+     - Moderate
+     - The chain is run in two steps by ``make signoff``: the ECO's
+       synthesis netlist against the routed ECO netlist, gate to gate, which
+       passes in seconds, and the patched RTL against that synthesis
+       netlist, with its own and the frozen synthesis's stages as hints.
+       The second step is still undecided, on FIR tap products that the
+       ECO does not change, and stays listed.
+     - Run 11; the gate-to-gate job fails on a netlist with one gate
+       changed.
