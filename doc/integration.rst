@@ -119,14 +119,15 @@ in ``runs/``.
 ====================
 
 The layouts that were signed off are listed in the following table. Run 10
-rebuilt all four from a clean clone of the release commit, byte for byte
-the layouts of runs 08 and 09.
+rebuilt all four from a clean clone of release 1.0, byte for byte the
+layouts of runs 08 and 09, and run 11 rebuilt them from a clean clone of
+release 1.0.1, byte for byte the same again.
 
-================  ==========================  ===============  ==============
+================  ==========================  ===============  ================
 Level             Contents                    Runs             Commit
-================  ==========================  ===============  ==============
-``branch``        Frozen partition            08, 10           b5f4e4d (1.0)
-``combiner``      Top with frozen partitions  08, 10           b5f4e4d (1.0)
-``branch_eco``    Partition after the ECO     09, 10           b5f4e4d (1.0)
-``combiner_eco``  Top with ECO partitions     09, 10           b5f4e4d (1.0)
-================  ==========================  ===============  ==============
+================  ==========================  ===============  ================
+``branch``        Frozen partition            08, 10, 11       2ca60e0 (1.0.1)
+``combiner``      Top with frozen partitions  08, 10, 11       2ca60e0 (1.0.1)
+``branch_eco``    Partition after the ECO     09, 10, 11       2ca60e0 (1.0.1)
+``combiner_eco``  Top with ECO partitions     09, 10, 11       2ca60e0 (1.0.1)
+================  ==========================  ===============  ================

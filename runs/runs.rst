@@ -182,3 +182,15 @@ exist at that stage.
      - 0
      - as runs 08, 09
      - ``10-release.rst``
+   * - 11
+     - all four
+     - 2ca60e0
+     - make signoff from a clean clone with no build folder, release bars,
+       SIGNOFF PASS at every level; ECO RTL equivalence step undecided
+     - as runs 08, 09
+     - 0
+     - as runs 08, 09
+     - -
+     - 0
+     - as runs 08, 09
+     - ``11-release-1.0.1.rst``
