@@ -150,14 +150,28 @@ run beside the release run, on the same inputs, to find what it lacks:
    * - The ECO synthesis's stages and the frozen certificate
      - 1,200 s
      - Undecided, 726 points open
+   * - The ECO synthesis's stages, its guide file naming the ``sums``
+       netlist as a middle step too
+     - 1,200 s
+     - Undecided, 726 points open
+   * - The ECO synthesis's stages, its guide file naming six middle
+       netlists from ``words`` to ``mapped``
+     - 1,200 s
+     - Undecided, 726 points open
+   * - As in ``make signoff``, with the frozen guide file's middle
+       netlists renamed so that both ladders are taken
+     - 1,200 s
+     - Undecided, 726 points open
 
 With the frozen stages given as well, the job reported that it did not
 take the ECO synthesis's ladder, since both folders' guide files name
 middle netlists of the same names. The frozen stages with their guide file
 close all but about a hundred points; without that file, or without the
 frozen stages, 726 stay open, as with the ECO's stages alone, so the ECO
-synthesis's own ladder is what fails on the tap products. More time did
-not shrink the open set. The third job's settings were left as they are,
+synthesis's own ladder is what fails on the tap products. Guide files
+written by hand, with more middle netlists or with both ladders taken, did
+not help either (hints are not believed, so such files may be tried
+freely). More time did not shrink the open set. The third job's settings were left as they are,
 since no trial decided it.
 
 5 Tests
