@@ -128,7 +128,8 @@ The chain from the routed ECO netlist to the patched RTL is therefore not
 closed by the project's own proof, and the third step stays listed
 (``signoff/pending``, README section 4). Sign-off's own equivalence and RTL
 checks of the ECO netlist pass. The following trials of the third job were
-run beside the release run, on the same inputs, to find what it lacks:
+run beside and after the release run, on the same inputs, to find what
+it lacks:
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,13 @@ run beside the release run, on the same inputs, to find what it lacks:
        netlists renamed so that both ladders are taken
      - 1,200 s
      - Undecided, 726 points open
+   * - The frozen stages and the frozen certificate, without the ECO
+       synthesis's stages
+     - 1,200 s
+     - Undecided, 726 points open
+   * - As in ``make signoff``, on ten threads in place of four
+     - 1,200 s
+     - Undecided, 96 points open
 
 With the frozen stages given as well, the job reported that it did not
 take the ECO synthesis's ladder, since both folders' guide files name
@@ -171,7 +179,7 @@ frozen stages, 726 stay open, as with the ECO's stages alone, so the ECO
 synthesis's own ladder is what fails on the tap products. Guide files
 written by hand, with more middle netlists or with both ladders taken, did
 not help either (hints are not believed, so such files may be tried
-freely). More time did not shrink the open set. The third job's settings were left as they are,
+freely). More time or more threads did not shrink the open set. The third job's settings were left as they are,
 since no trial decided it.
 
 5 Tests
