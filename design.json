@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=adapt",
       "+test=delay",
+      "+test=regimes",
       "+test=tapwrite",
       "+test=core_reset",
       "+test=axi_reset",

@@ -1494,6 +1494,86 @@ def run_overload(bench):
     bench.run(40)
 
 
+def run_regimes(bench):
+    """Every change between bypass, previous sample and SRAM delay, at full rate and in bursts."""
+    h = PolarizationSource(
+        seed=1201, order=1, noise=0.02,
+        main=BranchChannel([(0.95, 0.05)]),
+        diversity=BranchChannel([(0.90, -0.10)], lag=1),
+    )
+    v = PolarizationSource(
+        seed=1202, order=2, noise=0.02,
+        main=BranchChannel([(0.90, 0.0)]),
+        diversity=BranchChannel([(0.95, 0.10)], lag=3),
+    )
+    bench.sources = [h, v]
+    bench.start()
+
+    # Both direct taps are weighted, so that every sample, even or odd, moves
+    # one filter output and a stale or skipped word cannot go unseen.
+    taps = ((TAP_H[0], tap_word(0x1800, 0x0300)), (TAP_H[1], tap_word(0x1000, -0x0500)),
+            (TAP_G[0], tap_word(0x0200, 0x0100)))
+    for window in WINDOWS:
+        for offset, word in taps:
+            bench.write(window + offset, word)
+
+    def change(delays, settle=60):
+        for window, delay in delays:
+            bench.write(window + DELAY, delay)
+        for window, delay in delays:
+            bench.read(window + DELAY, expect=delay)
+        bench.run(settle)
+        for window, _ in delays:
+            bench.read(window + FILL, expect=1)
+
+    def change_twice(window, between, delay):
+        # both writes in flight at once, so they reach the partition a few cycles apart
+        bench.master.pipelined = True
+        ops = [bench.post(Operation(1, window + DELAY, value, expect_response=OKAY))
+               for value in (between, delay)]
+        bench.wait(*ops)
+        bench.master.pipelined = False
+        bench.read(window + DELAY, expect=delay)
+
+    bench.traffic("full", "full")
+    bench.run(40)
+
+    # all six changes at full rate, in another order on each window
+    for h_delay, v_delay in ((1, 3), (2, 1), (0, 0), (5, 1), (1, 6), (0, 0)):
+        change(((H_MAIN, h_delay), (V_DIVERSITY, v_delay)))
+
+    # one SRAM delay to another
+    change(((H_MAIN, 4),))
+    change(((H_MAIN, 9),))
+
+    # short spell of delay 1 between SRAM delays
+    change_twice(H_MAIN, 1, 3)
+    bench.run(60)
+    bench.read(H_MAIN + FILL, expect=1)
+    change(((V_DIVERSITY, 7),))
+    change_twice(V_DIVERSITY, 1, 2)
+    bench.run(60)
+    bench.read(V_DIVERSITY + FILL, expect=1)
+
+    # long refill, FILL low until it ends
+    bench.write(V_DIVERSITY + DELAY, 40)
+    bench.read(V_DIVERSITY + FILL, expect=0)
+    bench.run(60)
+    bench.read(V_DIVERSITY + FILL, expect=1)
+
+    # changes on v_main and v_diversity in bursts
+    bench.traffic(v="random", probability=0.5)
+    bench.run(20)
+    for main_delay, diversity_delay in ((2, 0), (1, 3), (0, 1)):
+        bench.write(V_MAIN + DELAY, main_delay)
+        bench.write(V_DIVERSITY + DELAY, diversity_delay)
+        bench.run(120)
+        bench.read(V_MAIN + FILL, expect=1)
+        bench.read(V_DIVERSITY + FILL, expect=1)
+    bench.traffic(v="full")
+    bench.run(40)
+
+
 RUNS = {
     "workload": run_workload,
     "adapt": run_adapt,
@@ -1506,6 +1586,7 @@ RUNS = {
     "orders": run_orders,
     "gaps": run_gaps,
     "overload": run_overload,
+    "regimes": run_regimes,
 }
 
 # ----------------------------------------------------------------------------
