@@ -231,7 +231,21 @@ register (cycle 0) takes:
 * the sample itself if D is 0 (bypass register, so an SRAM is never read and
   written at one address in one cycle),
 * zero if the fill count is less than D,
-* the SRAM word otherwise.
+* the previous valid sample if D is 1 (previous-sample register, since with
+  back-to-back samples the SRAM would be read at the address written in the
+  same cycle),
+* the SRAM word at the write pointer less D otherwise.
+
+The SRAMs are written only while D is 2 or more, and the write pointer
+advances with every valid sample whatever D is. A word skipped while D was
+below 2 is never read. D reaches 2 or more only through a write of
+``DELAY``, which clears the fill count, and reset sets D to 0. The read
+register gives zero until the fill count reaches D, and by then every word
+within reach of the read was written after that ``DELAY`` write. In the same
+way the bypass register loads only while D is below 2, the previous-sample
+register only while D is 1 and the memory read registers only while D is 2
+or more, each by the D of the sample's own cycle. The read register
+therefore holds the same value in every cycle as in release 1.0.1.
 
 The fill count is cleared by reset and by a write of ``DELAY``, and
 increments with each valid sample up to 255. The read register carries the

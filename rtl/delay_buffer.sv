@@ -25,7 +25,8 @@ module delay_buffer
   logic [7:0]                write_pointer;
   logic [7:0]                write_pointer_next;
   logic [7:0]                read_address;
-  logic                      read_enable;
+  logic                      memory_used;
+  logic                      memory_write;
   logic [7:0]                fill_count;
 
   logic [MEMORY_WIDTH-1:0]   write_data_i;
@@ -34,6 +35,9 @@ module delay_buffer
   logic [MEMORY_WIDTH-1:0]   memory_data_q;
 
   logic                      read_clk;
+  logic                      memory_clk;
+  logic                      bypass_clk;
+  logic                      previous_clk;
   logic [SAMPLE_WIDTH-1:0]   memory_sample_i;
   logic [SAMPLE_WIDTH-1:0]   memory_sample_q;
   logic [2*SAMPLE_WIDTH-1:0] previous_sample;
@@ -50,7 +54,13 @@ module delay_buffer
   // samples a delay of 1 would read the word written at that same edge.
   assign write_pointer_next = write_pointer + 8'(port_valid);
   assign read_address = write_pointer_next - delay;
-  assign read_enable = delay > 8'd1;
+  assign memory_used = delay > 8'd1;
+
+  // Writes are held off while the delay is below 2, and the write pointer
+  // keeps counting. A skipped word is never read: the delay reaches 2 only
+  // through a DELAY write, which clears the fill count, and the read
+  // register gives zero until every word in its reach was written since.
+  assign memory_write = port_valid && memory_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,25 +89,28 @@ module delay_buffer
 
   sram_2p_256x16 u_memory_i (
     .clk           (clk),
-    .write_enable  (port_valid),
+    .write_enable  (memory_write),
     .write_address (write_pointer),
     .write_data    (write_data_i),
-    .read_enable   (read_enable),
+    .read_enable   (memory_used),
     .read_address  (read_address),
     .read_data     (memory_data_i)
   );
 
   sram_2p_256x16 u_memory_q (
     .clk           (clk),
-    .write_enable  (port_valid),
+    .write_enable  (memory_write),
     .write_address (write_pointer),
     .write_data    (write_data_q),
-    .read_enable   (read_enable),
+    .read_enable   (memory_used),
     .read_address  (read_address),
     .read_data     (memory_data_q)
   );
 
   // Read registers
+  // Each source of the read register loads only in the regime that reads
+  // it. The conditions take the delay of the sample's own cycle, which a
+  // DELAY write changes at the edge that clears the fill count.
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (port_valid),
@@ -105,18 +118,45 @@ module delay_buffer
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
+  clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (port_valid && memory_used),
+    .scan_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (port_valid && !memory_used),
+    .scan_enable (scan_en),
+    .gated_clk   (bypass_clk)
+  );
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (port_valid && delay == 8'd1),
+    .scan_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
     memory_sample_i <= memory_data_i[SAMPLE_WIDTH-1:0];
     memory_sample_q <= memory_data_q[SAMPLE_WIDTH-1:0];
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge previous_clk) begin
     previous_sample <= port_data;
+  end
+
+  always_ff @(posedge bypass_clk) begin
     if (delay == 8'd0) begin
       bypass_sample <= port_data;
     end else begin
       bypass_sample <= previous_sample;
     end
+  end
+
+  always_ff @(posedge read_clk) begin
     read_zero <= fill_count < delay;
     read_bypass <= delay < 8'd2;
     read_even <= port_even;
