@@ -112,9 +112,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds on clock nets too.
+# The kit's fanout limit of 8 holds on clock nets too. No repeater distance
+# is set: at 160 um the trunk held 106 buffers for 50 sinks, 64 of them on
+# nets with one load, and the tree builder's own spacing gives 22.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 160
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
 
