@@ -66,3 +66,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched during layout"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Release 1.1 target at the workload, typical corner: 90% of release
+# 1.0.1's 24.76 mW
+[[goal]]
+figure = "power_mw"
+max    = 22.28

@@ -116,3 +116,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched during layout"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Release 1.1 target at the workload, typical corner: four ECO partitions
+# at 22.80 mW and the top's own 23.18 mW, which must not rise
+[[goal]]
+figure = "power_mw"
+max    = 114.38
