@@ -26,11 +26,12 @@ import sys
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl|sdf)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 MACRO = re.compile(r"^RM_")
+BLOCK = re.compile(r"^(?!sg13g2_|RM_)")
 FILLER = re.compile(r"sg13g2_(fill|decap|antenna)")
 TIE = re.compile(r"sg13g2_tie")
 BUFFER = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
-CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
+CLOCK_PINS = {"CLK", "A_CLK", "B_CLK", "clk", "aclk"}
 
 
 # ============================================================================
@@ -126,7 +127,7 @@ def read_pin_caps(paths):
 # ============================================================================
 # Clock tree
 # ============================================================================
-def trace_clock(instances, clock_port):
+def trace_clock(instances, clock_ports):
     sinks = collections.defaultdict(list)
     drivers = {}
     for name, (cell, pins) in instances.items():
@@ -136,9 +137,9 @@ def trace_clock(instances, clock_port):
             else:
                 sinks[net].append((name, pin))
 
-    domain_of_net = {clock_port: "trunk"}
+    domain_of_net = {port: f"trunk {port}" for port in clock_ports}
     domain_of_cell = {}
-    queue = collections.deque([clock_port])
+    queue = collections.deque(clock_ports)
     while queue:
         net = queue.popleft()
         domain = domain_of_net[net]
@@ -159,8 +160,8 @@ def trace_clock(instances, clock_port):
     return domain_of_net, domain_of_cell, sinks
 
 
-def clock_report(instances, power, net_caps, pin_caps, clock_port, volts, frequency):
-    domain_of_net, domain_of_cell, sinks = trace_clock(instances, clock_port)
+def clock_report(instances, power, net_caps, pin_caps, clock_ports, volts, frequency):
+    domain_of_net, domain_of_cell, sinks = trace_clock(instances, clock_ports)
     parts = collections.defaultdict(lambda: {"buffers": 0, "wire_ff": 0.0, "pin_ff": 0.0,
                                              "registers": 0, "switching_w": 0.0, "cells_w": 0.0})
     for net, domain in domain_of_net.items():
@@ -169,7 +170,7 @@ def clock_report(instances, power, net_caps, pin_caps, clock_port, volts, freque
         for name, pin in sinks.get(net, []):
             cell = instances[name][0]
             part["pin_ff"] += pin_caps.get((cell, pin), 0.0)
-            if pin in CLOCK_PINS and (SEQUENTIAL.search(cell) or MACRO.search(cell)):
+            if pin in CLOCK_PINS and (SEQUENTIAL.search(cell) or MACRO.search(cell) or BLOCK.search(cell)):
                 part["registers"] += 1
     for name, domain in domain_of_cell.items():
         cell = instances[name][0]
@@ -189,7 +190,7 @@ def clock_report(instances, power, net_caps, pin_caps, clock_port, volts, freque
     for domain, part in parts.items():
         rows.append((domain, part["buffers"], part["registers"], part["wire_ff"] + part["pin_ff"],
                      part["switching_w"] * scale, part["cells_w"] * 1000.0))
-    rows.sort(key=lambda row: (row[0] != "trunk", -row[4]))
+    rows.sort(key=lambda row: (not row[0].startswith("trunk"), -row[4]))
     return rows, domain_of_cell
 
 
@@ -213,7 +214,7 @@ def group_report(instances, power, clock_cells):
     owner = {}
     queue = collections.deque()
     for name, (cell, pins) in instances.items():
-        if (SEQUENTIAL.search(cell) or MACRO.search(cell)) and unit_of(name):
+        if (SEQUENTIAL.search(cell) or MACRO.search(cell) or BLOCK.search(cell)) and unit_of(name):
             for pin, net in pins.items():
                 if pin not in OUTPUT_PINS and pin not in CLOCK_PINS:
                     queue.append((net, unit_of(name)))
@@ -240,6 +241,8 @@ def group_report(instances, power, clock_cells):
             group = "filler and antenna cells"
         elif MACRO.search(cell):
             group = "SRAMs"
+        elif BLOCK.search(cell):
+            group = f"partitions ({cell})"
         elif name in clock_cells or CLOCK_GATE.search(cell):
             group = "clock tree (buffers, gates)"
         elif SEQUENTIAL.search(cell):
@@ -262,7 +265,7 @@ def main():
     parser.add_argument("--power", required=True, help="per-instance power file of sign-off")
     parser.add_argument("--spef", required=True, help="typical parasitics")
     parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", action="append", help="clock port (repeatable; default clk)")
     parser.add_argument("--volts", type=float, default=1.2)
     parser.add_argument("--period-ns", type=float, default=7.272)
     parser.add_argument("--gates", type=int, default=12, help="gated subtrees listed one by one")
@@ -277,7 +280,7 @@ def main():
                  f"({', '.join(missing[:3])})")
     net_caps = read_spef_caps(arguments.spef)
     pin_caps = read_pin_caps(arguments.liberty)
-    rows, clock_cells = clock_report(instances, power, net_caps, pin_caps, arguments.clock,
+    rows, clock_cells = clock_report(instances, power, net_caps, pin_caps, arguments.clock or ["clk"],
                                      arguments.volts, 1e9 / arguments.period_ns)
     groups = group_report(instances, power, clock_cells)
 
@@ -291,8 +294,8 @@ def main():
 
     print("Clock tree by part")
     print(f"{'part':40s} {'buffers':>7s} {'sinks':>6s} {'cap fF':>9s} {'switched fF':>11s} {'cells mW':>9s}")
-    trunk = [row for row in rows if row[0] == "trunk"]
-    gated = [row for row in rows if row[0] != "trunk"]
+    trunk = [row for row in rows if row[0].startswith("trunk")]
+    gated = [row for row in rows if not row[0].startswith("trunk")]
     for row in trunk + gated[:arguments.gates]:
         print(f"{row[0]:40s} {row[1]:7d} {row[2]:6d} {row[3]:9.0f} {row[4]:11.0f} {row[5]:9.3f}")
     rest = gated[arguments.gates:]
