@@ -66,3 +66,43 @@ $(SIM_OUT)/verilator/V$(SIM_TOP): $(SIM_SOURCES) $(SIM_DESIGN)
 
 sim-verilator: $(SIM_OUT)/verilator/V$(SIM_TOP)
 	$(call sim_all,verilator,$(SIM_OUT)/verilator/V$(SIM_TOP) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED))
+
+# ----------------------------------------------------------------------------
+# Hand-made mutants
+# ----------------------------------------------------------------------------
+# Each patch under tests/mutants breaks one gate condition of the delay
+# buffer, and the partition bench must fail on it in one of these runs. The
+# RTL as it stands is run the same way first and must pass, so that a
+# harness that fails on its own is not taken for a caught mutant.
+MUTANT_DESIGN  ?= designs/branch.json
+MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
+MUTANT_RUNS    ?= regimes delay
+MUTANT_OUT     ?= build/mutants
+
+.PHONY: sim-mutants
+sim-mutants:
+	@test -n "$(MUTANT_PATCHES)" || { echo "No mutant patch under tests/mutants."; exit 1; }
+	@files=$$(python3 -c "import json; d = json.load(open('$(MUTANT_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))"); \
+	top=$$(python3 -c "import json; print(json.load(open('$(MUTANT_DESIGN)'))['bench']['top'])"); \
+	failed=0; \
+	for patch in none $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  folder=$(MUTANT_OUT)/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+	  if [ $$patch != none ]; then patch -p1 --quiet -d $$folder < $$patch || exit 1; fi; \
+	  printf '%s\n' $(SIM_MODELS) $$(for file in $$files; do case $$file in rtl/*) echo $$folder/$$file;; *) echo $$file;; esac; done) > $$folder/files.f; \
+	  caught=""; \
+	  for run in $(MUTANT_RUNS); do \
+	    poppy sim -f $$folder/files.f +define+FUNCTIONAL --top $$top --seed $(SIM_SEED) --threads 1 \
+	      +test=$$run +period_ns=$(SIM_PERIOD) > $$folder/$$run.log 2>&1; \
+	    status=$$?; \
+	    last=$$(sed '/^[[:space:]]*$$/d' $$folder/$$run.log | tail -n 1); \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then caught="$$caught $$run"; fi; \
+	  done; \
+	  if [ $$patch = none ]; then \
+	    if [ -n "$$caught" ]; then echo "rtl as it stands    FAIL in$$caught"; failed=$$((failed + 1)); \
+	    else echo "rtl as it stands    passes $(MUTANT_RUNS)"; fi; \
+	  elif [ -n "$$caught" ]; then echo "$$name  caught by$$caught"; \
+	  else echo "$$name  SURVIVED $(MUTANT_RUNS)"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
