@@ -98,6 +98,7 @@ ci:
 	$(MAKE) DESIGN=branch place gate check equivalence_place
 	signoff run signoff/branch.toml --early build/branch/place/placed.def --out $(CI_OUT)/branch_early
 	$(MAKE) -f tools/checks.mk checks-netlists reset-pins
+	$(MAKE) -f tools/sim.mk sim-mutants
 	signoff run signoff/combiner.toml --early build/checks/netlist/combiner.v --out $(CI_OUT)/combiner_early
 	$(MAKE) eco-source
 	signoff run signoff/combiner_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/combiner_eco
@@ -151,6 +152,7 @@ SCAN_REPORTS_eco = SCAN_BRANCH_REPORT=build/branch_eco/2_place.log
 
 own-checks:
 	$(MAKE) -f tools/sim.mk sim-four-state
+	$(MAKE) -f tools/sim.mk sim-mutants
 	$(call own_checks,branch,combiner,)
 
 own-checks-eco:
