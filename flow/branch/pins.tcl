@@ -29,6 +29,16 @@ if { $total != $signals } {
   utl::error FLW 920 "The pin groups hold $total of $signals signal ports."
 }
 
+# Frozen positions
+# Since release 1.0.1 the pins stand where that layout put them, so that
+# the top's wiring and the ECO's frozen pins hold whatever the netlist. The
+# groups below derive them afresh only when the file is missing.
+set frozen_pins [file join $::env(PROJECT_DIR) flow branch pin_positions.tcl]
+if { [file exists $frozen_pins] } {
+  source $frozen_pins
+  return
+}
+
 set west [expr { [$die xMin] / double($dbu) + $corner }]
 set span [expr { [$die dx] / double($dbu) - 2 * $corner }]
 foreach ports $groups {
