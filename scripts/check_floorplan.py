@@ -299,6 +299,30 @@ def check_pin_groups(design, masters, settings):
     return ordered, " < ".join("%s %.0f-%.0f" % (g or "other", a, b) for g, (a, b) in zip(PIN_GROUPS, spans))
 
 
+def check_frozen_pins(design, masters, settings, path):
+    if not os.path.exists(path):
+        raise CheckError("no frozen pin file %s" % path)
+    frozen = {}
+    for name, layer, x, y in re.findall(
+            r"place_pin -pin_name \{(\S+)\} -layer (\w+) -location \{(\S+) (\S+)\}", open(path).read()):
+        frozen[name] = (layer, float(x), float(y))
+    pins = signal_pins(design)
+    if not frozen:
+        raise CheckError("no position read from %s" % path)
+    moved = []
+    for name in sorted(set(pins) | set(frozen)):
+        shapes = pins.get(name, {}).get("shapes")
+        if name not in frozen or not shapes or len(shapes) != 1:
+            moved.append(name)
+            continue
+        layer, x1, y1, x2, y2 = shapes[0]
+        want = frozen[name]
+        if layer != want[0] or abs((x1 + x2) / 2 - want[1]) > 1e-3 or abs((y1 + y2) / 2 - want[2]) > 1e-3:
+            moved.append(name)
+    return not moved, "%d of %d moved: %s" % (len(moved), len(frozen), " ".join(moved[:8])) if moved else \
+        "%d pins at their frozen positions" % len(frozen)
+
+
 def check_layers(design, masters, settings):
     faults = []
     if settings.get("MIN_ROUTING_LAYER") != "Metal2" or settings.get("MAX_ROUTING_LAYER") != "Metal5":
@@ -677,6 +701,8 @@ def main():
             ("pins on south edge", lambda: check_pin_edge(placed, masters, settings)),
             ("pin layers", lambda: check_pin_layers(placed, masters, settings)),
             ("pin groups", lambda: check_pin_groups(placed, masters, settings)),
+            ("pin positions", lambda: check_frozen_pins(placed, masters, settings, os.path.join(
+                os.path.dirname(args.config), "pin_positions.tcl"))),
             ("routing layers", lambda: check_layers(placed, masters, settings)),
             ("scan flops", lambda: check_scan(placed, masters, settings, cells)),
         ]
