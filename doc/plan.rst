@@ -242,10 +242,10 @@ below 2 is never read. D reaches 2 or more only through a write of
 ``DELAY``, which clears the fill count, and reset sets D to 0. The read
 register gives zero until the fill count reaches D, and by then every word
 within reach of the read was written after that ``DELAY`` write. In the same
-way the bypass register loads only while D is below 2, the previous-sample
-register only while D is 1 and the memory read registers only while D is 2
-or more, each by the D of the sample's own cycle. The read register
-therefore holds the same value in every cycle as in release 1.0.1.
+way the bypass and previous-sample registers load only while D is below 2,
+and the memory read registers only while D is 2 or more, each by the D of
+the sample's own cycle. The read register therefore holds the same value in
+every cycle as in release 1.0.1.
 
 The fill count is cleared by reset and by a write of ``DELAY``, and
 increments with each valid sample up to 255. The read register carries the
@@ -498,6 +498,36 @@ its supply pins. The top has Metal1 rails and TopMetal1 straps in the strip,
 and TopMetal2 straps over the whole die that join each partition's TopMetal1
 pins. The top's TopMetal2 straps are its supply pins.
 
+8.1 Power at the workload
+-------------------------
+
+Power is sign-off's ``power_mw`` at the typical corner, on the final netlist
+with extracted parasitics, at the workload run of each level's own
+testbench. The partition's testbench plays the port traffic of all four
+partitions in turn, so its figure is the mean of the four instances: two
+bypass their delay buffer in the workload (h_main and v_diversity), and two
+delay it (h_diversity by 2, v_main by 4). The top counts each partition copy
+at the partition's figure, so its own logic draws 122.20 - 4 x 24.76 =
+23.18 mW in release 1.0.1, before and after the ECO.
+
+Release 1.1 lowers the partition by at least 10% and holds the top's own
+figure, which no lever of this release reaches. The targets are derived in
+the following table and stand as goals in the four sign-off configurations.
+
+================  ===========  ==========  ====================================
+Configuration     1.0.1 (mW)   Goal (mW)   Derivation
+================  ===========  ==========  ====================================
+``branch``        24.76        22.28       90% of release 1.0.1
+``branch_eco``    25.34        22.80       90% of release 1.0.1
+``combiner``      122.20       112.30      4 x 22.28 + 23.18
+``combiner_eco``  124.52       114.38      4 x 22.80 + 23.18
+================  ===========  ==========  ====================================
+
+The saving comes from work that was done and thrown away. The SRAMs are
+written only while the delay is 2 or more, the delay buffer's read sources
+load only in the regime that reads them (section 4.2), and the partition's
+clock tree spaces its own repeaters (section 9).
+
 9 Clock tree and scan
 =====================
 
@@ -505,7 +535,10 @@ The ``clk`` pin is near the middle of the south edge. The top's tree reaches
 the top registers and the four partition clock pins, and allows for each
 partition's insertion delay as its timing view gives it. The ``aclk`` tree is
 delayed to match the ``clk`` tree at the registers that exchange data. The
-kit's fanout limit of 8 binds the clock trees too.
+kit's fanout limit of 8 binds the clock trees too. The partition's tree
+builder places its repeaters where its own slew and delay aims need them,
+without a fixed distance, which in release 1.0.1 filled the ungated trunk
+with chains of single-load buffers.
 
 Each partition has four scan chains that go straight to top ports. The top
 has its own chains, seven for ``clk`` and one for ``aclk``, each inside one
@@ -534,9 +567,15 @@ insertion delay, flat timing across both levels and the decision-error loop.
 11 RTL freeze and outline
 =========================
 
-The RTL is frozen at commit 0591666, the change to two taps. Later RTL
-changes need a reason from a report, a review or a failing test, and a
-change after the partition's sign-off is made as an ECO on its database.
+The RTL was frozen at commit 0591666, the change to two taps, for
+releases 1.0 and 1.0.1. Release 1.1 reopened it for power, on the
+per-instance power report of release 1.0.1, and froze it again at commit
+332f790, which changes the delay buffer alone. Later RTL changes need a
+reason from a report, a review or a failing test, and a change after the
+partition's sign-off is made as an ECO on its database.
+
+The partition's signal pins stand at the positions of the release 1.0.1
+layout, which a generated file of the flow holds.
 
 The outlines follow from the 54% starting utilization of the partition and
 the 2:1 rectangle of the top, and are frozen with the RTL. The derivation is

@@ -37,7 +37,6 @@ module delay_buffer
   logic                      read_clk;
   logic                      memory_clk;
   logic                      bypass_clk;
-  logic                      previous_clk;
   logic [SAMPLE_WIDTH-1:0]   memory_sample_i;
   logic [SAMPLE_WIDTH-1:0]   memory_sample_q;
   logic [2*SAMPLE_WIDTH-1:0] previous_sample;
@@ -132,19 +131,13 @@ module delay_buffer
     .gated_clk   (bypass_clk)
   );
 
-  clock_gate u_previous_gate (
-    .clk         (clk),
-    .enable      (port_valid && delay == 8'd1),
-    .scan_enable (scan_en),
-    .gated_clk   (previous_clk)
-  );
 
   always_ff @(posedge memory_clk) begin
     memory_sample_i <= memory_data_i[SAMPLE_WIDTH-1:0];
     memory_sample_q <= memory_data_q[SAMPLE_WIDTH-1:0];
   end
 
-  always_ff @(posedge previous_clk) begin
+  always_ff @(posedge bypass_clk) begin
     previous_sample <= port_data;
   end
 
