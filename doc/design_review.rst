@@ -306,3 +306,122 @@ The faults found are given in the following table.
        ECO does not change, and stays listed.
      - Run 11; the gate-to-gate job fails on a netlist with one gate
        changed.
+
+6 Release 1.1 review
+====================
+
+Release 1.1 lowers the partition's power at the workload (specification,
+section 8.1) and reopens the frozen RTL to do it, so its plan was reviewed
+before the work by a reviewer who had no part in it. The work added four
+faults of its own. Case 24 was checked again against the changed delay
+buffer: the writes are held off by the delay alone, never by the write
+pointer, so a pointer that starts at p still writes and reads the same
+samples at addresses moved by p, and the reason given there still holds.
+The cases are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The top's own logic draws 122.20 - 4 x 24.76 = 23.18 mW. With each
+       partition at 22.28 mW, a block target of 90% needs 2.32 mW from
+       the top's own logic, whose stages after capture are already gated
+       once per symbol.
+     - Serious
+     - The block goals are derived from the partition goals with the
+       top's own figure held (112.30 and 114.38 mW), and that figure must
+       not rise.
+     - The ``power_mw`` goals of all four configurations; the top's own
+       split before and after in runs 12 and 13.
+   * - 27
+     - The error port, the store entries, the products, the accumulators,
+       every FIR stage and the configuration registers already load once
+       per sample or symbol, so a symbol-rate lever gives nothing and the
+       target rested on the SRAM writes alone.
+     - Serious
+     - The second lever is the registers that load while their value is
+       unused, found in the per-instance report: the bypass and
+       previous-sample registers while the delay is 2 or more, and the
+       memory read registers while it is below 2.
+     - The per-instance split by group before and after (run 12); the
+       ``regimes`` case.
+   * - 28
+     - Cloning a clock gate toward its flops adds clock pins and wire to
+       the ungated trunk, and the clock tree does not exist at placement,
+       where the plan judged its levers.
+     - Serious
+     - Every lever is judged on a routed partition by sign-off's power
+       check alone. The tree's trunk and gated subtrees are measured
+       (``scripts/power_split.py``). The trunk held chains of single-load
+       repeaters at the fixed 160 um distance, which is dropped. The
+       gates stay by their flops: the trunk wire that serves the gates of
+       low duty is about 280 fF, under 0.06 mW.
+     - Run 12: trunk and subtree capacitance and buffer count of each
+       routed trial.
+   * - 29
+     - A shorter reset tree frees no slack on another path, and the
+       kit-Liberty flat setup margin after the ECO was 24 ps in run 09.
+     - Serious
+     - The reset tree is left as released.
+     - Flat timing with both Liberty copies before and after the ECO
+       (run 13).
+   * - 30
+     - With the bypass and previous-sample registers gated at a delay of
+       2 or more, a ``DELAY`` write from 4 to 1 must still give the sample
+       before at the first non-zero output. A gate condition that reads
+       the delay a cycle late keeps a stale word.
+     - Serious
+     - Every gate condition takes the delay of the sample's own cycle.
+       The ``regimes`` case, made in the model first, changes the delay
+       in all six directions between 0, 1 and 2 or more, at full rate and
+       in bursts; the locked ``delay`` case never goes from 1 to 0.
+     - The ``regimes`` case; two hand-made mutants in which the SRAM
+       write gate and the gate of the bypass and previous-sample registers
+       read the delay a cycle late fail both ``regimes`` and ``delay``
+       (``sim-mutants``, in CI and the own checks). A late gate of the
+       memory read registers cannot be told apart, since the first SRAM
+       word that is used comes two samples or more after the change.
+   * - 31
+     - With the changed netlist, the pin placer moved 101 of the 168
+       partition pins inside their groups, while the pins must stay where
+       the top and the ECO expect them.
+     - Serious
+     - The pins are placed from a file generated from the release 1.0.1
+       layout.
+     - The floorplan check's ``pin positions`` line, which failed on the
+       layout with moved pins.
+   * - 32
+     - The locked ``delay`` case keeps the reset taps, which weight only
+       the odd samples, so a wrong even sample from the delay buffer
+       cannot show in its outputs.
+     - Moderate
+     - The locked case stays as it is. The ``regimes`` case weights both
+       direct taps and a conjugate tap, so every sample moves an output.
+     - The ``regimes`` case.
+   * - 33
+     - The sign-off bench takes twelve runs at most, and the ECO's
+       configurations already list twelve, so ``regimes`` does not run at
+       ``branch_eco`` and ``combiner_eco``.
+     - Low
+     - None in this release. The ECO changes no line of the delay buffer,
+       and its netlist is proved equal to the ECO synthesis netlist gate
+       to gate.
+     - ``regimes`` at ``branch`` and ``combiner`` only; listed in README
+       section 4.
+   * - 34
+     - A clock gate of its own for the previous-sample register, open at a
+       delay of exactly 1, left the flow's equivalence job of the
+       partition's synthesis netlist undecided, with 728 compare points
+       open after 300 s, the SRAM read address among them.
+     - Serious
+     - The previous-sample register shares the bypass register's gate,
+       open while the delay is below 2. The job is then equal in under a
+       minute.
+     - The partition's equivalence jobs in every ``make signoff`` (run
+       13), and the synthesis trials of run 12.

@@ -570,7 +570,7 @@ insertion delay, flat timing across both levels and the decision-error loop.
 The RTL was frozen at commit 0591666, the change to two taps, for
 releases 1.0 and 1.0.1. Release 1.1 reopened it for power, on the
 per-instance power report of release 1.0.1, and froze it again at commit
-332f790, which changes the delay buffer alone. Later RTL changes need a
+fe51b47, which changes the delay buffer alone. Later RTL changes need a
 reason from a report, a review or a failing test, and a change after the
 partition's sign-off is made as an ECO on its database.
 
