@@ -12,7 +12,7 @@ Run 11: Release 1.0.1 from a Clean Clone
 
 ``make signoff THREADS=8`` was run in a fresh clone of commit 2ca60e0, the
 release commit, with no ``build`` folder or link when make started, an
-empty HOME (a new folder under ``/tmp``) and an environment that held only
+empty HOME (a new folder outside the checkout) and an environment that held only
 PATH, HOME, the kit's and the flow's folders and the Python with KLayout.
 It rebuilt the partition and the top from their sources to GDS, ran the
 whole sign-off of each at the release bars (``--release``) and the
@@ -72,22 +72,22 @@ one, so the fast view does not carry the slow corner's delays.
 ============================
 
 Before the run a marker file was written; after it, every file on the root
-file system newer than the marker was listed, outside ``/proc``, ``/sys``,
-``/dev``, ``/run`` and the checkout, 3,793 paths in all. They fall into
+file system newer than the marker was listed, outside the kernel's and the
+run time's virtual file systems and the checkout, 3,793 paths in all. They fall into
 these groups:
 
 * Written by other work on the machine at the same time, not by the run:
-  a CI run in another clone (``/work/ci101`` and its temporary HOME), the
+  a CI run in another clone, with a temporary HOME of its own, the
   equivalence trials of section 4 in another checkout's build folder, the
   run script's own logs, and the shell's job files.
 * Written by tools into the run's HOME: KLayout's settings folder
   (``.klayout``) and Yosys's command history (``.local/state/yosys``).
 * Caches of the machine, written on the first use after it was set up: the
-  system Python's byte code of the KLayout module under
-  ``/usr/lib/klayout/pymod``, fontconfig's cache under
-  ``/var/cache/fontconfig`` and Qt's runtime folder ``/tmp/runtime-root``.
+  system Python's byte code of the KLayout module in its installed folder,
+  fontconfig's cache and Qt's runtime folder.
 
-No file of the build was written outside the checkout: ``/branch`` does
+No file of the build was written outside the checkout: the folder at the
+root of the file system that case 22 of the design review wrote into does
 not exist, and the partition's two equivalence jobs wrote their work and
 ``result.txt`` under ``build/branch/equivalence`` and
 ``build/branch/equivalence_final``. A second call,
