@@ -1,133 +1,629 @@
 # generated-by: flow/eco/common.tcl, start cells that the ECO removed or moved
 [frozen]
 except = [
-  '_18282_',
+  '_16382_',
+  '_16391_',
+  '_16394_',
+  '_16396_',
+  '_16397_',
+  '_16398_',
+  '_16399_',
+  '_16401_',
+  '_16404_',
+  '_16405_',
+  '_16406_',
+  '_16411_',
+  '_16415_',
+  '_16416_',
+  '_16417_',
+  '_16418_',
+  '_16419_',
+  '_16420_',
+  '_16421_',
+  '_16422_',
+  '_16423_',
+  '_16424_',
+  '_16425_',
+  '_16427_',
+  '_16430_',
+  '_16431_',
+  '_16432_',
+  '_16434_',
+  '_16436_',
+  '_16438_',
+  '_16440_',
+  '_16441_',
+  '_16444_',
+  '_16445_',
+  '_16446_',
+  '_16447_',
+  '_16448_',
+  '_16451_',
+  '_16452_',
+  '_16453_',
+  '_16454_',
+  '_16455_',
+  '_16456_',
+  '_16457_',
+  '_16460_',
+  '_16461_',
+  '_16462_',
+  '_16463_',
+  '_16464_',
+  '_16465_',
+  '_16466_',
+  '_16467_',
+  '_16470_',
+  '_16471_',
+  '_16472_',
+  '_16473_',
+  '_16475_',
+  '_16476_',
+  '_16477_',
+  '_16478_',
+  '_16479_',
+  '_16487_',
+  '_16488_',
+  '_16489_',
+  '_16491_',
+  '_16492_',
+  '_16493_',
+  '_16495_',
+  '_16497_',
+  '_16498_',
+  '_16499_',
+  '_16500_',
+  '_16501_',
+  '_16502_',
+  '_16503_',
+  '_16506_',
+  '_16551_',
+  '_16592_',
+  '_16597_',
+  '_16599_',
+  '_16600_',
+  '_16719_',
+  '_16720_',
+  '_16725_',
+  '_16726_',
+  '_16727_',
+  '_16728_',
+  '_16729_',
+  '_16734_',
+  '_16735_',
+  '_16736_',
+  '_16737_',
+  '_16738_',
+  '_16739_',
+  '_16740_',
+  '_16741_',
+  '_16742_',
+  '_16743_',
+  '_16744_',
+  '_16745_',
+  '_16958_',
+  '_17064_',
+  '_17066_',
+  '_17067_',
+  '_17069_',
+  '_17073_',
+  '_17074_',
+  '_17075_',
+  '_17076_',
+  '_17077_',
+  '_17079_',
+  '_17080_',
+  '_17081_',
+  '_17082_',
+  '_17083_',
+  '_17084_',
+  '_17085_',
+  '_17086_',
+  '_17087_',
+  '_17088_',
+  '_17089_',
+  '_17090_',
+  '_17091_',
+  '_17093_',
+  '_17094_',
+  '_17096_',
+  '_17097_',
+  '_17104_',
+  '_17107_',
+  '_17108_',
+  '_17109_',
+  '_17110_',
+  '_17112_',
+  '_17118_',
+  '_17119_',
+  '_17120_',
+  '_17121_',
+  '_17122_',
+  '_17123_',
+  '_17125_',
+  '_17126_',
+  '_17127_',
+  '_17128_',
+  '_17521_',
+  '_17522_',
+  '_17523_',
+  '_17524_',
+  '_17525_',
+  '_17526_',
+  '_17527_',
+  '_17528_',
+  '_17529_',
+  '_17531_',
+  '_18333_',
+  '_18334_',
+  '_18336_',
   '_18337_',
-  '_18341_',
+  '_18338_',
+  '_18340_',
+  '_18342_',
+  '_18343_',
+  '_18344_',
   '_18345_',
   '_18346_',
   '_18347_',
   '_18348_',
   '_18349_',
   '_18350_',
-  '_18372_',
+  '_18351_',
+  '_18352_',
+  '_18353_',
+  '_18355_',
+  '_18356_',
+  '_18359_',
+  '_18361_',
+  '_18362_',
+  '_18363_',
+  '_18364_',
+  '_18366_',
+  '_18369_',
+  '_18370_',
   '_18373_',
   '_18374_',
   '_18375_',
-  '_18376_',
   '_18377_',
   '_18378_',
   '_18379_',
   '_18380_',
-  '_18381_',
-  '_18382_',
+  '_18383_',
+  '_18384_',
+  '_18385_',
+  '_18387_',
+  '_18389_',
+  '_18391_',
+  '_18392_',
+  '_18393_',
+  '_18394_',
+  '_18395_',
+  '_18396_',
+  '_18397_',
+  '_18398_',
+  '_18399_',
+  '_18400_',
+  '_18402_',
+  '_18404_',
+  '_18405_',
+  '_18408_',
+  '_18409_',
+  '_18410_',
+  '_18411_',
+  '_18412_',
+  '_18413_',
+  '_18414_',
+  '_18417_',
+  '_18418_',
+  '_18419_',
+  '_18420_',
+  '_18421_',
+  '_18422_',
+  '_18423_',
+  '_18424_',
+  '_18425_',
+  '_18426_',
+  '_18433_',
+  '_18434_',
+  '_18436_',
+  '_18437_',
+  '_18438_',
+  '_18439_',
+  '_18440_',
+  '_18482_',
+  '_18483_',
+  '_18484_',
+  '_18485_',
+  '_18486_',
+  '_18487_',
+  '_18488_',
+  '_18489_',
+  '_18490_',
+  '_18491_',
+  '_18492_',
+  '_18493_',
+  '_18494_',
+  '_18495_',
+  '_18496_',
+  '_18497_',
+  '_18498_',
+  '_18499_',
+  '_18500_',
+  '_18501_',
+  '_18502_',
+  '_18503_',
+  '_18504_',
+  '_18505_',
+  '_18506_',
+  '_18507_',
+  '_18510_',
+  '_18511_',
+  '_18512_',
+  '_18513_',
+  '_18515_',
+  '_18517_',
+  '_18518_',
+  '_18519_',
+  '_18520_',
+  '_18521_',
+  '_18522_',
+  '_18523_',
+  '_18524_',
+  '_18525_',
+  '_18528_',
+  '_18529_',
+  '_18530_',
+  '_18531_',
+  '_18532_',
+  '_18533_',
+  '_18534_',
+  '_18535_',
+  '_18536_',
+  '_18537_',
+  '_18538_',
+  '_18541_',
+  '_18542_',
+  '_18543_',
+  '_18544_',
+  '_18545_',
+  '_18546_',
+  '_18547_',
+  '_18548_',
+  '_18549_',
+  '_18550_',
+  '_18551_',
+  '_18552_',
+  '_18553_',
+  '_18554_',
+  '_18555_',
+  '_18556_',
+  '_18557_',
+  '_18558_',
+  '_18559_',
+  '_18560_',
+  '_18561_',
+  '_18562_',
+  '_18563_',
+  '_18564_',
+  '_18565_',
+  '_18566_',
+  '_18567_',
+  '_18568_',
+  '_18569_',
+  '_18570_',
+  '_18571_',
+  '_18573_',
+  '_18574_',
+  '_18575_',
+  '_18576_',
+  '_18577_',
+  '_18579_',
+  '_18580_',
+  '_18581_',
+  '_18582_',
+  '_18583_',
+  '_18584_',
+  '_18585_',
+  '_18588_',
+  '_18591_',
+  '_18592_',
+  '_18593_',
+  '_18594_',
+  '_18595_',
+  '_18596_',
   '_18597_',
+  '_18598_',
+  '_18599_',
+  '_18600_',
+  '_18601_',
+  '_18602_',
+  '_18603_',
+  '_18604_',
+  '_18605_',
+  '_18606_',
+  '_18607_',
+  '_18609_',
+  '_18610_',
+  '_18611_',
+  '_18612_',
+  '_18613_',
+  '_18614_',
+  '_18615_',
+  '_18616_',
+  '_18617_',
+  '_18618_',
+  '_18619_',
+  '_18620_',
+  '_18621_',
+  '_18622_',
+  '_18623_',
+  '_18624_',
+  '_18625_',
+  '_18626_',
+  '_18628_',
+  '_18629_',
+  '_18631_',
+  '_18632_',
+  '_18633_',
+  '_18634_',
+  '_18635_',
+  '_18636_',
+  '_18637_',
+  '_18638_',
+  '_18639_',
+  '_18640_',
+  '_18641_',
+  '_18642_',
+  '_18643_',
+  '_18644_',
+  '_18645_',
+  '_18646_',
+  '_18647_',
+  '_18648_',
+  '_18649_',
+  '_18650_',
+  '_18651_',
+  '_18652_',
+  '_18653_',
+  '_18654_',
+  '_18655_',
+  '_18656_',
+  '_18657_',
+  '_18658_',
+  '_18659_',
+  '_18660_',
+  '_18661_',
+  '_18662_',
+  '_18663_',
+  '_18664_',
+  '_18665_',
+  '_18666_',
+  '_18667_',
+  '_18668_',
+  '_18669_',
+  '_18670_',
+  '_18671_',
+  '_18672_',
+  '_18673_',
+  '_18674_',
+  '_18675_',
+  '_18676_',
+  '_18677_',
+  '_18678_',
+  '_18679_',
+  '_18680_',
+  '_18681_',
+  '_18682_',
+  '_18683_',
+  '_18684_',
+  '_18685_',
+  '_18686_',
+  '_19052_',
+  '_19053_',
+  '_19054_',
+  '_19055_',
+  '_19056_',
+  '_19057_',
+  '_19058_',
+  '_19059_',
+  '_19060_',
   '_19061_',
-  '_19320_',
-  '_19324_',
-  '_19332_',
-  '_19333_',
-  '_19334_',
-  '_19335_',
-  '_19336_',
-  '_19337_',
-  '_19338_',
-  '_19339_',
-  '_19340_',
-  '_19342_',
-  '_19344_',
-  '_19345_',
-  '_19346_',
-  '_19347_',
-  '_19348_',
-  '_19349_',
-  '_19350_',
-  '_19351_',
-  '_19352_',
-  '_19353_',
-  '_19354_',
-  '_19355_',
-  '_19356_',
-  '_19357_',
-  '_19358_',
-  '_19359_',
-  '_19360_',
-  '_19361_',
-  '_19362_',
-  '_19363_',
-  '_19364_',
-  '_19365_',
-  '_19366_',
-  '_19367_',
-  '_19368_',
-  '_19369_',
-  '_19370_',
-  '_19371_',
-  '_19372_',
-  '_19373_',
-  '_19374_',
-  '_19375_',
-  '_19376_',
-  '_19377_',
-  '_19378_',
-  '_19379_',
-  '_19380_',
-  '_19381_',
-  '_19382_',
-  '_19383_',
-  '_19384_',
-  '_19385_',
-  '_19386_',
-  '_19387_',
-  '_19388_',
-  '_19389_',
-  '_19390_',
-  '_19391_',
-  '_19394_',
-  '_19395_',
-  '_19396_',
-  '_19397_',
-  '_19398_',
-  '_19399_',
-  '_19405_',
-  '_19406_',
-  '_19407_',
-  '_19408_',
-  '_19409_',
-  '_19410_',
-  '_19411_',
-  '_19412_',
-  '_19413_',
-  '_19414_',
-  '_19415_',
-  '_19416_',
-  '_19417_',
-  '_19418_',
-  '_19419_',
-  '_19420_',
-  '_19421_',
-  '_19422_',
-  '_19423_',
-  '_19424_',
-  '_19425_',
-  '_19576_',
-  '_19577_',
-  '_19578_',
-  '_19579_',
-  '_19580_',
-  '_19581_',
-  '_19582_',
-  '_19583_',
-  '_19586_',
-  '_19587_',
-  '_19590_',
-  '_19591_',
-  '_19593_',
-  '_19594_',
-  '_19595_',
-  '_19596_',
+  '_19062_',
+  '_19063_',
+  '_19064_',
+  '_19065_',
+  '_19066_',
+  '_19067_',
+  '_19068_',
+  '_19069_',
+  '_19070_',
+  '_19071_',
+  '_19072_',
+  '_19073_',
+  '_19074_',
+  '_19075_',
+  '_19076_',
+  '_19077_',
+  '_19078_',
+  '_19079_',
+  '_19080_',
+  '_19081_',
+  '_19082_',
+  '_19083_',
+  '_19084_',
+  '_19085_',
+  '_19086_',
+  '_19087_',
+  '_19088_',
+  '_19089_',
+  '_19090_',
+  '_19091_',
+  '_19092_',
+  '_19093_',
+  '_19094_',
+  '_19095_',
+  '_19096_',
+  '_19097_',
+  '_19098_',
+  '_19099_',
+  '_19100_',
+  '_19101_',
+  '_19102_',
+  '_19103_',
+  '_19104_',
+  '_19108_',
+  '_19228_',
+  '_19229_',
   '_19598_',
+  '_19599_',
+  '_19600_',
+  '_19609_',
+  '_19610_',
+  '_19613_',
+  '_19614_',
+  '_19615_',
+  '_19616_',
+  '_19617_',
+  '_19618_',
+  '_19620_',
+  '_19621_',
+  '_19623_',
+  '_19625_',
+  '_19626_',
+  '_19627_',
+  '_19628_',
+  '_19629_',
+  '_19631_',
+  '_19632_',
+  '_19633_',
+  '_19634_',
+  '_19635_',
+  '_19636_',
+  '_19637_',
+  '_19638_',
+  '_19639_',
+  '_19640_',
+  '_19641_',
+  '_19642_',
+  '_19643_',
+  '_19644_',
+  '_19647_',
+  '_19648_',
+  '_19649_',
+  '_19650_',
+  '_19651_',
+  '_19652_',
+  '_19653_',
+  '_19654_',
+  '_19655_',
+  '_19656_',
+  '_19657_',
+  '_19658_',
+  '_19659_',
+  '_19660_',
+  '_19661_',
+  '_19663_',
+  '_19664_',
+  '_19665_',
+  '_19666_',
+  '_19667_',
+  '_19668_',
+  '_19669_',
+  '_19670_',
+  '_19671_',
+  '_19673_',
+  '_19674_',
+  '_19675_',
+  '_19676_',
+  '_19677_',
+  '_19678_',
+  '_19679_',
+  '_19680_',
+  '_19681_',
+  '_19684_',
+  '_19685_',
+  '_19686_',
+  '_19687_',
+  '_19688_',
+  '_19689_',
+  '_19690_',
+  '_19691_',
+  '_19692_',
+  '_19693_',
+  '_19694_',
+  '_19695_',
+  '_19696_',
+  '_19697_',
+  '_19698_',
+  '_19699_',
+  '_19700_',
+  '_19701_',
+  '_19703_',
+  '_19704_',
+  '_19705_',
+  '_19706_',
+  '_19707_',
+  '_19708_',
+  '_19709_',
+  '_19710_',
+  '_19711_',
+  '_19712_',
+  '_19713_',
+  '_19714_',
+  '_19715_',
+  '_19716_',
+  '_19717_',
+  '_19718_',
+  '_19719_',
+  '_19720_',
+  '_19721_',
+  '_19722_',
+  '_19723_',
+  '_19724_',
+  '_19725_',
+  '_19726_',
+  '_19727_',
+  '_19728_',
+  '_19729_',
+  '_19730_',
+  '_19731_',
+  '_19732_',
+  '_19733_',
+  '_19734_',
+  '_19735_',
+  '_19736_',
+  '_19738_',
+  '_19739_',
+  '_19740_',
+  '_19741_',
+  '_19742_',
+  '_19745_',
+  '_19746_',
+  '_19747_',
+  '_19748_',
+  '_19749_',
+  '_19750_',
+  '_19751_',
+  '_19752_',
+  '_19753_',
+  '_19754_',
+  '_19755_',
+  '_19756_',
   '_19757_',
+  '_19758_',
+  '_19759_',
+  '_19760_',
+  '_19761_',
+  '_19762_',
+  '_19763_',
+  '_19764_',
+  '_19766_',
+  '_19767_',
+  '_19768_',
+  '_19769_',
+  '_19770_',
+  '_19771_',
   '_19772_',
   '_19773_',
   '_19774_',
@@ -139,6 +635,7 @@ except = [
   '_19780_',
   '_19781_',
   '_19782_',
+  '_19783_',
   '_19784_',
   '_19785_',
   '_19786_',
@@ -153,7 +650,6 @@ except = [
   '_19795_',
   '_19796_',
   '_19797_',
-  '_19798_',
   '_19799_',
   '_19800_',
   '_19801_',
@@ -162,21 +658,29 @@ except = [
   '_19804_',
   '_19805_',
   '_19806_',
+  '_19807_',
+  '_19808_',
   '_19809_',
   '_19810_',
-  '_19811_',
+  '_19812_',
   '_19813_',
   '_19814_',
+  '_19815_',
+  '_19816_',
   '_19817_',
   '_19818_',
   '_19819_',
   '_19820_',
   '_19821_',
+  '_19822_',
+  '_19823_',
+  '_19824_',
   '_19825_',
   '_19826_',
   '_19827_',
   '_19828_',
   '_19829_',
+  '_19830_',
   '_19831_',
   '_19832_',
   '_19833_',
@@ -229,38 +733,6 @@ except = [
   '_19880_',
   '_19881_',
   '_19882_',
-  '_19884_',
-  '_19885_',
-  '_19886_',
-  '_19887_',
-  '_19888_',
-  '_19890_',
-  '_19891_',
-  '_19893_',
-  '_19894_',
-  '_19897_',
-  '_19898_',
-  '_19899_',
-  '_19900_',
-  '_19901_',
-  '_19902_',
-  '_19903_',
-  '_19904_',
-  '_19905_',
-  '_19907_',
-  '_19908_',
-  '_19909_',
-  '_19910_',
-  '_19911_',
-  '_19912_',
-  '_19913_',
-  '_19915_',
-  '_19916_',
-  '_19918_',
-  '_19919_',
-  '_19920_',
-  '_19921_',
-  '_19923_',
   '_19925_',
   '_19926_',
   '_19927_',
@@ -277,530 +749,215 @@ except = [
   '_19938_',
   '_19939_',
   '_19940_',
-  '_19941_',
-  '_19942_',
-  '_19943_',
-  '_19944_',
-  '_19945_',
-  '_19946_',
-  '_19947_',
-  '_19948_',
-  '_19949_',
-  '_19950_',
-  '_19951_',
-  '_19952_',
-  '_19953_',
-  '_19954_',
-  '_19955_',
-  '_19956_',
-  '_19957_',
-  '_19958_',
-  '_19959_',
-  '_19960_',
-  '_19961_',
-  '_19962_',
-  '_19963_',
-  '_19964_',
-  '_19965_',
-  '_19966_',
-  '_19967_',
-  '_19968_',
-  '_19969_',
-  '_19970_',
-  '_19971_',
-  '_19972_',
-  '_19973_',
-  '_19974_',
-  '_19975_',
-  '_19976_',
-  '_19977_',
-  '_19978_',
-  '_19979_',
-  '_19980_',
-  '_19981_',
-  '_19982_',
-  '_19983_',
-  '_19984_',
-  '_19985_',
-  '_19986_',
-  '_19987_',
-  '_19988_',
-  '_19989_',
-  '_19990_',
-  '_19991_',
-  '_19992_',
-  '_19993_',
-  '_19994_',
-  '_19995_',
-  '_19996_',
-  '_19997_',
-  '_19998_',
-  '_19999_',
-  '_20000_',
-  '_20001_',
-  '_20002_',
-  '_20004_',
-  '_20005_',
-  '_20006_',
-  '_20007_',
-  '_20008_',
-  '_20009_',
-  '_20010_',
-  '_20011_',
-  '_20012_',
-  '_20013_',
-  '_20014_',
-  '_20015_',
-  '_20016_',
-  '_20017_',
-  '_20018_',
-  '_20019_',
-  '_20020_',
-  '_20021_',
-  '_20022_',
-  '_20023_',
-  '_20024_',
-  '_20025_',
-  '_20026_',
-  '_20027_',
-  '_20028_',
-  '_20029_',
-  '_20030_',
-  '_20031_',
-  '_20032_',
-  '_20033_',
-  '_20034_',
-  '_20035_',
-  '_20036_',
-  '_20037_',
-  '_20038_',
-  '_20039_',
-  '_20040_',
-  '_20041_',
-  '_20043_',
-  '_20044_',
-  '_20045_',
-  '_20046_',
-  '_20047_',
-  '_20048_',
-  '_20049_',
-  '_20050_',
-  '_20051_',
-  '_20052_',
-  '_20053_',
-  '_20054_',
-  '_20055_',
-  '_20059_',
-  '_20060_',
-  '_20061_',
-  '_20062_',
-  '_20063_',
-  '_20064_',
-  '_20065_',
-  '_20066_',
-  '_20067_',
-  '_20068_',
-  '_20069_',
-  '_20070_',
-  '_20071_',
-  '_20072_',
-  '_20073_',
-  '_20074_',
-  '_20075_',
-  '_20076_',
-  '_20077_',
-  '_20078_',
-  '_20079_',
-  '_20080_',
-  '_20081_',
-  '_20082_',
-  '_20083_',
-  '_20084_',
-  '_20085_',
-  '_20086_',
-  '_20087_',
-  '_20088_',
-  '_20089_',
-  '_20090_',
-  '_20091_',
-  '_20092_',
-  '_20093_',
-  '_20094_',
-  '_20095_',
-  '_20096_',
-  '_20097_',
-  '_20098_',
-  '_20099_',
-  '_20100_',
-  '_20101_',
-  '_20102_',
-  '_20103_',
-  '_20104_',
-  '_20105_',
-  '_20106_',
-  '_20107_',
-  '_20108_',
-  '_20253_',
-  '_20254_',
-  '_20255_',
-  '_20256_',
-  '_20257_',
-  '_20258_',
-  '_20262_',
-  '_20263_',
-  '_20264_',
-  '_20266_',
-  '_20268_',
-  '_20269_',
-  '_20270_',
-  '_20272_',
-  '_20273_',
-  '_20274_',
-  '_20275_',
-  '_20278_',
-  '_20279_',
-  '_20280_',
-  '_20281_',
-  '_20282_',
-  '_20283_',
-  '_20285_',
-  '_20286_',
-  '_20287_',
-  '_20288_',
-  '_20289_',
-  '_20290_',
-  '_20291_',
   '_20293_',
-  '_20295_',
-  '_20297_',
-  '_20298_',
   '_20299_',
   '_20300_',
-  '_20301_',
-  '_20302_',
-  '_20303_',
-  '_20304_',
-  '_20305_',
-  '_20306_',
-  '_20307_',
-  '_20308_',
-  '_20309_',
-  '_20310_',
-  '_20311_',
-  '_20312_',
-  '_20313_',
-  '_20315_',
-  '_20317_',
-  '_20318_',
-  '_20319_',
-  '_20320_',
-  '_20322_',
-  '_20323_',
-  '_20324_',
-  '_20325_',
-  '_20328_',
-  '_20330_',
   '_20331_',
   '_20332_',
   '_20333_',
-  '_20336_',
-  '_20337_',
-  '_20338_',
-  '_20340_',
-  '_20341_',
-  '_20342_',
-  '_20344_',
-  '_20345_',
-  '_20346_',
-  '_20347_',
-  '_20348_',
-  '_20411_',
-  '_20412_',
-  '_20415_',
-  '_20416_',
-  '_20417_',
-  '_20420_',
-  '_20421_',
-  '_20423_',
-  '_20424_',
-  '_20426_',
-  '_20427_',
-  '_20428_',
-  '_20429_',
-  '_20430_',
-  '_20432_',
-  '_20433_',
-  '_20434_',
-  '_20435_',
-  '_20436_',
-  '_20437_',
-  '_20438_',
-  '_20439_',
-  '_20440_',
-  '_20441_',
-  '_20442_',
-  '_20443_',
-  '_20444_',
-  '_20447_',
-  '_20448_',
-  '_20450_',
-  '_20451_',
-  '_20452_',
-  '_20453_',
-  '_20454_',
-  '_20455_',
-  '_20459_',
-  '_20460_',
-  '_20461_',
-  '_20462_',
-  '_20463_',
-  '_20464_',
-  '_20465_',
-  '_20466_',
-  '_20467_',
-  '_20468_',
-  '_20469_',
-  '_20470_',
-  '_20471_',
-  '_20472_',
-  '_20473_',
-  '_20474_',
-  '_20475_',
-  '_20476_',
-  '_20477_',
-  '_20478_',
-  '_20479_',
-  '_20480_',
-  '_20481_',
-  '_20482_',
-  '_20483_',
-  '_20484_',
-  '_20485_',
-  '_20486_',
-  '_20487_',
-  '_20488_',
-  '_20489_',
-  '_20491_',
-  '_20492_',
-  '_20493_',
-  '_20494_',
-  '_20495_',
-  '_20496_',
-  '_20497_',
-  '_20498_',
-  '_20499_',
-  '_20500_',
-  '_20501_',
-  '_20502_',
-  '_20503_',
-  '_20504_',
-  '_20505_',
-  '_20506_',
-  '_20507_',
-  '_20508_',
-  '_20509_',
-  '_20510_',
-  '_20512_',
-  '_20513_',
-  '_20515_',
-  '_20516_',
-  '_20517_',
-  '_20518_',
-  '_20519_',
-  '_20522_',
-  '_20523_',
-  '_20524_',
-  '_20525_',
-  '_20526_',
-  '_20527_',
-  '_20528_',
-  '_20529_',
-  '_20530_',
-  '_20531_',
-  '_20534_',
-  '_20535_',
-  '_20536_',
-  '_20537_',
-  '_20538_',
-  '_20539_',
-  '_20540_',
-  '_20541_',
-  '_20542_',
-  '_20543_',
-  '_20544_',
-  '_20545_',
-  '_20546_',
-  '_20547_',
-  '_20548_',
-  '_20549_',
-  '_20550_',
-  '_20551_',
-  '_20552_',
-  '_20553_',
-  '_20554_',
-  '_20555_',
-  '_20556_',
-  '_20557_',
-  '_20558_',
-  '_20559_',
-  '_20560_',
-  '_20561_',
-  '_20562_',
-  '_20563_',
-  '_20564_',
-  '_20565_',
-  '_20566_',
-  '_20567_',
-  '_20568_',
-  '_20569_',
-  '_20570_',
-  '_20571_',
-  '_20572_',
-  '_20573_',
-  '_20574_',
-  '_20575_',
-  '_20576_',
-  '_20577_',
-  '_20578_',
-  '_20579_',
-  '_20580_',
-  '_20581_',
-  '_20582_',
-  '_20583_',
-  '_20584_',
-  '_20585_',
-  '_20586_',
-  '_20587_',
-  '_20588_',
-  '_20589_',
-  '_20590_',
-  '_20591_',
-  '_20592_',
-  '_20593_',
-  '_20594_',
-  '_20595_',
-  '_20596_',
-  '_20597_',
-  '_20598_',
-  '_20599_',
-  '_20600_',
-  '_20601_',
-  '_20602_',
-  '_20603_',
-  '_20604_',
-  '_20605_',
-  '_20606_',
-  '_20607_',
-  '_20608_',
-  '_20609_',
-  '_20610_',
-  '_20611_',
-  '_20612_',
-  '_20613_',
-  '_20614_',
-  '_20615_',
-  '_20616_',
-  '_20617_',
-  '_20618_',
-  '_20619_',
-  '_20620_',
-  '_20621_',
-  '_20622_',
-  '_20623_',
-  '_20624_',
-  '_20625_',
-  '_20626_',
-  '_20627_',
-  '_20628_',
-  '_20629_',
-  '_20630_',
-  '_20631_',
-  '_20632_',
-  '_20633_',
-  '_20634_',
-  '_20635_',
-  '_20636_',
-  '_20637_',
-  '_20638_',
-  '_20639_',
-  '_20640_',
-  '_20641_',
-  '_20642_',
-  '_20643_',
-  '_20644_',
-  '_20645_',
-  '_20646_',
-  '_20647_',
-  '_20648_',
-  '_20649_',
-  '_20650_',
-  '_20651_',
-  '_20652_',
-  '_20653_',
-  '_20654_',
-  '_20655_',
-  '_20656_',
-  '_20657_',
-  '_20658_',
-  '_20659_',
-  '_20660_',
-  '_20661_',
-  '_20662_',
-  '_20663_',
-  '_20664_',
-  '_20666_',
-  '_20667_',
-  '_20668_',
-  '_20669_',
-  '_20670_',
-  '_20671_',
-  '_20672_',
-  '_20673_',
-  '_20674_',
-  '_20675_',
-  '_20676_',
-  '_20677_',
-  '_20678_',
-  '_20679_',
-  '_20680_',
-  '_20681_',
-  '_20682_',
-  '_20683_',
-  '_20684_',
-  '_20685_',
-  '_20686_',
-  '_20687_',
-  '_20688_',
-  '_20689_',
-  '_20690_',
-  '_20691_',
-  '_20692_',
-  '_20693_',
-  '_20694_',
-  '_20695_',
-  '_20696_',
-  '_20697_',
-  '_20750_',
-  '_20751_',
-  '_20752_',
-  '_20753_',
-  '_20754_',
-  '_20755_',
-  '_20757_',
-  '_20758_',
-  '_20759_',
-  '_20760_',
-  '_20762_',
-  '_20763_',
   '_20764_',
   '_20765_',
   '_20766_',
   '_20767_',
   '_20768_',
   '_20769_',
+  '_20770_',
+  '_20771_',
+  '_20772_',
+  '_20773_',
+  '_20774_',
+  '_20775_',
+  '_20776_',
+  '_20777_',
+  '_20779_',
+  '_20780_',
+  '_20781_',
+  '_20782_',
+  '_20783_',
+  '_20784_',
+  '_20785_',
+  '_20786_',
+  '_20787_',
+  '_20788_',
+  '_20789_',
+  '_20790_',
+  '_20791_',
+  '_20792_',
+  '_20793_',
+  '_20794_',
+  '_20795_',
+  '_20796_',
+  '_20797_',
+  '_20798_',
+  '_20799_',
+  '_20800_',
+  '_20801_',
+  '_20802_',
+  '_20803_',
+  '_20804_',
+  '_20806_',
+  '_20807_',
+  '_20808_',
+  '_20809_',
+  '_20810_',
+  '_20811_',
+  '_20812_',
+  '_20813_',
+  '_20814_',
+  '_20815_',
+  '_20816_',
+  '_20817_',
+  '_20818_',
+  '_20819_',
+  '_20820_',
+  '_20821_',
+  '_20822_',
+  '_20823_',
+  '_20825_',
+  '_20826_',
+  '_20827_',
+  '_20828_',
+  '_20829_',
+  '_20830_',
+  '_20831_',
+  '_20832_',
+  '_20833_',
+  '_20836_',
+  '_20838_',
+  '_20839_',
+  '_20840_',
+  '_20841_',
+  '_20842_',
+  '_20844_',
+  '_20845_',
+  '_20846_',
+  '_20847_',
+  '_20848_',
+  '_20849_',
+  '_20850_',
+  '_20851_',
+  '_20853_',
+  '_20854_',
+  '_20855_',
+  '_20856_',
+  '_20857_',
+  '_20858_',
+  '_20859_',
+  '_20860_',
+  '_20861_',
+  '_20862_',
+  '_20863_',
+  '_20864_',
+  '_20865_',
+  '_20866_',
+  '_20867_',
+  '_20868_',
+  '_20869_',
+  '_20870_',
+  '_20875_',
+  '_20876_',
+  '_20877_',
+  '_20878_',
+  '_20879_',
+  '_20880_',
+  '_20881_',
+  '_20882_',
+  '_20883_',
+  '_20884_',
+  '_20885_',
+  '_20886_',
+  '_20887_',
+  '_20890_',
+  '_20891_',
+  '_20892_',
+  '_20893_',
+  '_20894_',
+  '_20895_',
+  '_20896_',
+  '_20897_',
+  '_20898_',
+  '_20899_',
+  '_20900_',
+  '_20901_',
+  '_20902_',
+  '_20903_',
+  '_20904_',
+  '_20905_',
+  '_20906_',
+  '_20908_',
+  '_20909_',
+  '_20910_',
+  '_20911_',
+  '_20912_',
+  '_20913_',
+  '_20914_',
+  '_20915_',
+  '_20916_',
+  '_20917_',
+  '_20918_',
+  '_20919_',
+  '_20920_',
+  '_20921_',
+  '_20922_',
+  '_20923_',
+  '_20924_',
+  '_20925_',
+  '_20926_',
+  '_20927_',
+  '_20928_',
+  '_20929_',
+  '_20930_',
+  '_20931_',
+  '_20932_',
+  '_20933_',
+  '_20934_',
+  '_20935_',
+  '_20936_',
+  '_20937_',
+  '_20938_',
+  '_20939_',
+  '_20940_',
+  '_20941_',
+  '_20942_',
+  '_20943_',
+  '_20944_',
+  '_20945_',
+  '_20946_',
+  '_20947_',
+  '_20948_',
+  '_20949_',
+  '_20950_',
+  '_20951_',
+  '_20952_',
+  '_20953_',
+  '_20954_',
+  '_20955_',
+  '_20956_',
+  '_20957_',
+  '_20958_',
+  '_20960_',
+  '_20961_',
+  '_20962_',
+  '_20963_',
+  '_20964_',
+  '_20965_',
+  '_20966_',
+  '_20967_',
+  '_20968_',
+  '_20969_',
+  '_20970_',
+  '_20971_',
   '_20972_',
   '_20973_',
   '_20974_',
+  '_20975_',
+  '_20976_',
+  '_20977_',
+  '_20978_',
+  '_20979_',
+  '_20980_',
+  '_20981_',
+  '_20982_',
   '_20983_',
   '_20984_',
   '_20985_',
@@ -808,6 +965,473 @@ except = [
   '_20987_',
   '_20988_',
   '_20989_',
+  '_20990_',
+  '_20991_',
+  '_20992_',
+  '_20993_',
+  '_20994_',
+  '_20995_',
+  '_20996_',
+  '_20997_',
+  '_20998_',
+  '_20999_',
+  '_21000_',
+  '_21001_',
+  '_21002_',
+  '_21003_',
+  '_21004_',
+  '_21005_',
+  '_21006_',
+  '_21007_',
+  '_21008_',
+  '_21009_',
+  '_21010_',
+  '_21011_',
+  '_21012_',
+  '_21013_',
+  '_21014_',
+  '_21015_',
+  '_21016_',
+  '_21017_',
+  '_21018_',
+  '_21019_',
+  '_21020_',
+  '_21021_',
+  '_21022_',
+  '_21023_',
+  '_21024_',
+  '_21025_',
+  '_21026_',
+  '_21027_',
+  '_21028_',
+  '_21029_',
+  '_21030_',
+  '_21031_',
+  '_21032_',
+  '_21033_',
+  '_21034_',
+  '_21035_',
+  '_21036_',
+  '_21037_',
+  '_21038_',
+  '_21039_',
+  '_21040_',
+  '_21041_',
+  '_21042_',
+  '_21043_',
+  '_21044_',
+  '_21045_',
+  '_21046_',
+  '_21047_',
+  '_21048_',
+  '_21049_',
+  '_21050_',
+  '_21051_',
+  '_21052_',
+  '_21053_',
+  '_21054_',
+  '_21055_',
+  '_21056_',
+  '_21057_',
+  '_21058_',
+  '_21059_',
+  '_21060_',
+  '_21061_',
+  '_21062_',
+  '_21063_',
+  '_21064_',
+  '_21065_',
+  '_21066_',
+  '_21067_',
+  '_21068_',
+  '_21069_',
+  '_21070_',
+  '_21071_',
+  '_21072_',
+  '_21073_',
+  '_21074_',
+  '_21075_',
+  '_21076_',
+  '_21077_',
+  '_21078_',
+  '_21079_',
+  '_21080_',
+  '_21081_',
+  '_21082_',
+  '_21083_',
+  '_21084_',
+  '_21085_',
+  '_21086_',
+  '_21087_',
+  '_21088_',
+  '_21089_',
+  '_21090_',
+  '_21091_',
+  '_21092_',
+  '_21093_',
+  '_21094_',
+  '_21095_',
+  '_21096_',
+  '_21097_',
+  '_21098_',
+  '_21099_',
+  '_21100_',
+  '_21101_',
+  '_21102_',
+  '_21103_',
+  '_21104_',
+  '_21105_',
+  '_21106_',
+  '_21107_',
+  '_21108_',
+  '_21109_',
+  '_21110_',
+  '_21111_',
+  '_21112_',
+  '_21113_',
+  '_21114_',
+  '_21116_',
+  '_21117_',
+  '_21118_',
+  '_21119_',
+  '_21120_',
+  '_21121_',
+  '_21122_',
+  '_21123_',
+  '_21124_',
+  '_21125_',
+  '_21126_',
+  '_21127_',
+  '_21128_',
+  '_21129_',
+  '_21130_',
+  '_21131_',
+  '_21132_',
+  '_21133_',
+  '_21134_',
+  '_21135_',
+  '_21136_',
+  '_21137_',
+  '_21138_',
+  '_21139_',
+  '_21140_',
+  '_21141_',
+  '_21142_',
+  '_21143_',
+  '_21144_',
+  '_21145_',
+  '_21146_',
+  '_21147_',
+  '_21148_',
+  '_21149_',
+  '_21150_',
+  '_21151_',
+  '_21152_',
+  '_21153_',
+  '_21154_',
+  '_21155_',
+  '_21156_',
+  '_21157_',
+  '_21158_',
+  '_21159_',
+  '_21160_',
+  '_21161_',
+  '_21162_',
+  '_21163_',
+  '_21164_',
+  '_21165_',
+  '_21166_',
+  '_21167_',
+  '_21168_',
+  '_21169_',
+  '_21170_',
+  '_21171_',
+  '_21172_',
+  '_21173_',
+  '_21174_',
+  '_21175_',
+  '_21176_',
+  '_21177_',
+  '_21178_',
+  '_21179_',
+  '_21181_',
+  '_21182_',
+  '_21183_',
+  '_21184_',
+  '_21185_',
+  '_21186_',
+  '_21187_',
+  '_21188_',
+  '_21189_',
+  '_21192_',
+  '_21193_',
+  '_21194_',
+  '_21195_',
+  '_21196_',
+  '_21197_',
+  '_21198_',
+  '_21199_',
+  '_21200_',
+  '_21201_',
+  '_21202_',
+  '_21203_',
+  '_21204_',
+  '_21205_',
+  '_21206_',
+  '_21349_',
+  '_21350_',
+  '_21351_',
+  '_21352_',
+  '_21353_',
+  '_21354_',
+  '_21355_',
+  '_21357_',
+  '_21358_',
+  '_21359_',
+  '_21360_',
+  '_21361_',
+  '_21362_',
+  '_21363_',
+  '_21364_',
+  '_21365_',
+  '_21366_',
+  '_21367_',
+  '_21368_',
+  '_21369_',
+  '_21370_',
+  '_21371_',
+  '_21372_',
+  '_21373_',
+  '_21375_',
+  '_21376_',
+  '_21377_',
+  '_21378_',
+  '_21379_',
+  '_21380_',
+  '_21381_',
+  '_21382_',
+  '_21383_',
+  '_21384_',
+  '_21385_',
+  '_21386_',
+  '_21387_',
+  '_21388_',
+  '_21389_',
+  '_21390_',
+  '_21391_',
+  '_21392_',
+  '_21393_',
+  '_21394_',
+  '_21395_',
+  '_21396_',
+  '_21397_',
+  '_21398_',
+  '_21399_',
+  '_21400_',
+  '_21402_',
+  '_21403_',
+  '_21404_',
+  '_21406_',
+  '_21407_',
+  '_21408_',
+  '_21409_',
+  '_21410_',
+  '_21411_',
+  '_21412_',
+  '_21413_',
+  '_21414_',
+  '_21415_',
+  '_21416_',
+  '_21417_',
+  '_21418_',
+  '_21419_',
+  '_21420_',
+  '_21421_',
+  '_21422_',
+  '_21423_',
+  '_21424_',
+  '_21425_',
+  '_21426_',
+  '_21427_',
+  '_21428_',
+  '_21429_',
+  '_21430_',
+  '_21431_',
+  '_21432_',
+  '_21433_',
+  '_21434_',
+  '_21435_',
+  '_21436_',
+  '_21437_',
+  '_21438_',
+  '_21439_',
+  '_21440_',
+  '_21441_',
+  '_21442_',
+  '_21443_',
+  '_21444_',
+  '_21445_',
+  '_21446_',
+  '_21447_',
+  '_21448_',
+  '_21449_',
+  '_21450_',
+  '_21451_',
+  '_21452_',
+  '_21453_',
+  '_21454_',
+  '_21455_',
+  '_21456_',
+  '_21457_',
+  '_21458_',
+  '_21459_',
+  '_21460_',
+  '_21461_',
+  '_21462_',
+  '_21463_',
+  '_21464_',
+  '_21465_',
+  '_21466_',
+  '_21467_',
+  '_21468_',
+  '_21469_',
+  '_21470_',
+  '_21471_',
+  '_21472_',
+  '_21473_',
+  '_21474_',
+  '_21475_',
+  '_21476_',
+  '_21477_',
+  '_21479_',
+  '_21480_',
+  '_21481_',
+  '_21482_',
+  '_21483_',
+  '_21484_',
+  '_21485_',
+  '_21486_',
+  '_21487_',
+  '_21488_',
+  '_21489_',
+  '_21490_',
+  '_21491_',
+  '_21492_',
+  '_21493_',
+  '_21494_',
+  '_21495_',
+  '_21496_',
+  '_21497_',
+  '_21498_',
+  '_21499_',
+  '_21500_',
+  '_21501_',
+  '_21502_',
+  '_21503_',
+  '_21504_',
+  '_21505_',
+  '_21506_',
+  '_21507_',
+  '_21510_',
+  '_21511_',
+  '_21512_',
+  '_21513_',
+  '_21514_',
+  '_21515_',
+  '_21516_',
+  '_21517_',
+  '_21518_',
+  '_21519_',
+  '_21520_',
+  '_21521_',
+  '_21522_',
+  '_21523_',
+  '_21524_',
+  '_21525_',
+  '_21526_',
+  '_21527_',
+  '_21528_',
+  '_21529_',
+  '_21530_',
+  '_21531_',
+  '_21532_',
+  '_21533_',
+  '_21534_',
+  '_21535_',
+  '_21536_',
+  '_21537_',
+  '_21538_',
+  '_21539_',
+  '_21540_',
+  '_21541_',
+  '_21542_',
+  '_21543_',
+  '_21544_',
+  '_21545_',
+  '_21546_',
+  '_21547_',
+  '_21548_',
+  '_21549_',
+  '_21550_',
+  '_21551_',
+  '_21552_',
+  '_21553_',
+  '_21554_',
+  '_21555_',
+  '_21556_',
+  '_21557_',
+  '_21558_',
+  '_21559_',
+  '_21560_',
+  '_21561_',
+  '_21562_',
+  '_21563_',
+  '_21564_',
+  '_21565_',
+  '_21566_',
+  '_21567_',
+  '_21569_',
+  '_21570_',
+  '_21571_',
+  '_21572_',
+  '_21573_',
+  '_21574_',
+  '_21575_',
+  '_21576_',
+  '_21577_',
+  '_21578_',
+  '_21579_',
+  '_21580_',
+  '_21581_',
+  '_21582_',
+  '_21583_',
+  '_21584_',
+  '_21585_',
+  '_21586_',
+  '_21587_',
+  '_21588_',
+  '_21589_',
+  '_21590_',
+  '_21591_',
+  '_21592_',
+  '_21593_',
+  '_21594_',
+  '_21595_',
+  '_21596_',
+  '_21597_',
+  '_21598_',
+  '_21599_',
+  '_21600_',
+  '_21601_',
+  '_21602_',
+  '_21603_',
+  '_21604_',
+  '_21605_',
+  '_21606_',
+  '_21607_',
+  '_21608_',
+  '_21609_',
+  '_21610_',
   '_21611_',
   '_21612_',
   '_21613_',
@@ -820,7 +1444,6 @@ except = [
   '_21620_',
   '_21621_',
   '_21622_',
-  '_21623_',
   '_21624_',
   '_21625_',
   '_21626_',
@@ -832,8 +1455,6 @@ except = [
   '_21632_',
   '_21633_',
   '_21634_',
-  '_21635_',
-  '_21636_',
   '_21637_',
   '_21638_',
   '_21639_',
@@ -852,6 +1473,7 @@ except = [
   '_21652_',
   '_21653_',
   '_21654_',
+  '_21655_',
   '_21656_',
   '_21657_',
   '_21658_',
@@ -875,6 +1497,8 @@ except = [
   '_21676_',
   '_21677_',
   '_21678_',
+  '_21679_',
+  '_21680_',
   '_21681_',
   '_21682_',
   '_21683_',
@@ -900,16 +1524,17 @@ except = [
   '_21703_',
   '_21704_',
   '_21705_',
+  '_21706_',
   '_21707_',
   '_21708_',
   '_21709_',
   '_21710_',
   '_21711_',
+  '_21712_',
   '_21713_',
   '_21714_',
   '_21715_',
   '_21716_',
-  '_21717_',
   '_21718_',
   '_21719_',
   '_21720_',
@@ -919,17 +1544,126 @@ except = [
   '_21724_',
   '_21725_',
   '_21726_',
+  '_21727_',
   '_21728_',
   '_21729_',
   '_21730_',
+  '_21731_',
   '_21732_',
   '_21733_',
   '_21734_',
   '_21735_',
   '_21736_',
-  '_21737_',
   '_21738_',
   '_21739_',
+  '_21740_',
+  '_21741_',
+  '_21742_',
+  '_21743_',
+  '_21744_',
+  '_21745_',
+  '_21746_',
+  '_21747_',
+  '_21748_',
+  '_21749_',
+  '_21750_',
+  '_21751_',
+  '_21752_',
+  '_21753_',
+  '_21754_',
+  '_21755_',
+  '_21756_',
+  '_21757_',
+  '_21758_',
+  '_21759_',
+  '_21760_',
+  '_21761_',
+  '_21762_',
+  '_21763_',
+  '_21764_',
+  '_21765_',
+  '_21766_',
+  '_21767_',
+  '_21768_',
+  '_21769_',
+  '_21770_',
+  '_21771_',
+  '_21772_',
+  '_21773_',
+  '_21774_',
+  '_21775_',
+  '_21776_',
+  '_21777_',
+  '_21778_',
+  '_21779_',
+  '_21780_',
+  '_21781_',
+  '_21782_',
+  '_21783_',
+  '_21784_',
+  '_21785_',
+  '_21786_',
+  '_21787_',
+  '_21788_',
+  '_21789_',
+  '_21790_',
+  '_21791_',
+  '_21792_',
+  '_21793_',
+  '_21794_',
+  '_21795_',
+  '_21796_',
+  '_21797_',
+  '_21798_',
+  '_21799_',
+  '_21800_',
+  '_21801_',
+  '_21802_',
+  '_21803_',
+  '_21804_',
+  '_21805_',
+  '_21806_',
+  '_21807_',
+  '_21808_',
+  '_21809_',
+  '_21810_',
+  '_21811_',
+  '_21812_',
+  '_21813_',
+  '_21814_',
+  '_21815_',
+  '_21816_',
+  '_21817_',
+  '_21818_',
+  '_21819_',
+  '_21820_',
+  '_21821_',
+  '_21822_',
+  '_21823_',
+  '_21824_',
+  '_21825_',
+  '_21826_',
+  '_21827_',
+  '_21828_',
+  '_21829_',
+  '_21830_',
+  '_21831_',
+  '_21832_',
+  '_21833_',
+  '_21834_',
+  '_21835_',
+  '_21836_',
+  '_21837_',
+  '_21838_',
+  '_21839_',
+  '_21840_',
+  '_21841_',
+  '_21842_',
+  '_21843_',
+  '_21844_',
+  '_21845_',
+  '_21846_',
+  '_21847_',
   '_21848_',
   '_21849_',
   '_21850_',
@@ -948,6 +1682,9 @@ except = [
   '_21863_',
   '_21864_',
   '_21865_',
+  '_21866_',
+  '_21867_',
+  '_21868_',
   '_21869_',
   '_21870_',
   '_21871_',
@@ -959,12 +1696,14 @@ except = [
   '_21877_',
   '_21878_',
   '_21879_',
+  '_21880_',
   '_21881_',
   '_21882_',
   '_21883_',
   '_21884_',
   '_21885_',
   '_21886_',
+  '_21887_',
   '_21888_',
   '_21889_',
   '_21890_',
@@ -988,6 +1727,7 @@ except = [
   '_21908_',
   '_21909_',
   '_21910_',
+  '_21911_',
   '_21912_',
   '_21913_',
   '_21914_',
@@ -1024,7 +1764,6 @@ except = [
   '_21945_',
   '_21946_',
   '_21947_',
-  '_21948_',
   '_21949_',
   '_21950_',
   '_21951_',
@@ -1041,7 +1780,6 @@ except = [
   '_21962_',
   '_21963_',
   '_21964_',
-  '_21965_',
   '_21966_',
   '_21967_',
   '_21968_',
@@ -1052,7 +1790,6 @@ except = [
   '_21973_',
   '_21974_',
   '_21975_',
-  '_21976_',
   '_21977_',
   '_21978_',
   '_21979_',
@@ -1073,6 +1810,8 @@ except = [
   '_21994_',
   '_21995_',
   '_21996_',
+  '_21997_',
+  '_21998_',
   '_21999_',
   '_22000_',
   '_22001_',
@@ -1154,749 +1893,27 @@ except = [
   '_22077_',
   '_22078_',
   '_22079_',
-  '_22080_',
-  '_22081_',
-  '_22082_',
-  '_22083_',
-  '_22084_',
-  '_22085_',
-  '_22086_',
-  '_22087_',
-  '_22088_',
-  '_22089_',
-  '_22090_',
-  '_22091_',
-  '_22092_',
-  '_22093_',
-  '_22094_',
-  '_22095_',
-  '_22096_',
-  '_22097_',
-  '_22098_',
-  '_22099_',
-  '_22100_',
-  '_22101_',
-  '_22102_',
-  '_22103_',
-  '_22104_',
-  '_22105_',
-  '_22106_',
-  '_22107_',
-  '_22108_',
-  '_22109_',
-  '_22110_',
-  '_22111_',
-  '_22112_',
-  '_22113_',
-  '_22114_',
-  '_22115_',
-  '_22116_',
-  '_22117_',
-  '_22118_',
-  '_22119_',
-  '_22120_',
-  '_22121_',
-  '_22122_',
-  '_22123_',
-  '_22124_',
-  '_22125_',
-  '_22126_',
-  '_22127_',
-  '_22128_',
-  '_22129_',
-  '_22130_',
-  '_22131_',
-  '_22132_',
-  '_22133_',
-  '_22134_',
-  '_22135_',
-  '_22136_',
-  '_22137_',
-  '_22138_',
-  '_22139_',
-  '_22140_',
-  '_22142_',
-  '_22143_',
-  '_22144_',
-  '_22145_',
-  '_22146_',
-  '_22147_',
-  '_22148_',
-  '_22149_',
-  '_22150_',
-  '_22151_',
-  '_22152_',
-  '_22153_',
-  '_22154_',
-  '_22155_',
-  '_22156_',
-  '_22157_',
-  '_22158_',
-  '_22159_',
-  '_22162_',
-  '_22163_',
-  '_22164_',
-  '_22165_',
-  '_22166_',
-  '_22167_',
-  '_22168_',
-  '_22169_',
-  '_22170_',
-  '_22171_',
-  '_22172_',
-  '_22173_',
-  '_22174_',
-  '_22175_',
-  '_22176_',
-  '_22177_',
-  '_22178_',
-  '_22179_',
-  '_22180_',
-  '_22181_',
-  '_22182_',
-  '_22183_',
-  '_22184_',
-  '_22185_',
-  '_22187_',
-  '_22188_',
-  '_22189_',
-  '_22190_',
-  '_22191_',
-  '_22192_',
-  '_22193_',
-  '_22194_',
-  '_22195_',
-  '_22196_',
-  '_22197_',
-  '_22198_',
-  '_22199_',
-  '_22200_',
-  '_22201_',
-  '_22202_',
-  '_22203_',
-  '_22204_',
-  '_22205_',
-  '_22206_',
-  '_22207_',
-  '_22208_',
-  '_22209_',
-  '_22210_',
-  '_22211_',
-  '_22212_',
-  '_22213_',
-  '_22214_',
-  '_22215_',
-  '_22216_',
-  '_22217_',
-  '_22218_',
-  '_22219_',
-  '_22220_',
-  '_22221_',
-  '_22222_',
-  '_22223_',
-  '_22224_',
-  '_22225_',
-  '_22226_',
-  '_22227_',
-  '_22228_',
-  '_22229_',
-  '_22230_',
-  '_22231_',
-  '_22232_',
-  '_22233_',
-  '_22234_',
-  '_22235_',
-  '_22236_',
-  '_22237_',
-  '_22238_',
-  '_22239_',
-  '_22240_',
-  '_22241_',
-  '_22242_',
-  '_22243_',
-  '_22244_',
-  '_22245_',
-  '_22246_',
-  '_22247_',
-  '_22248_',
-  '_22249_',
-  '_22251_',
-  '_22252_',
-  '_22253_',
-  '_22254_',
-  '_22255_',
-  '_22256_',
-  '_22257_',
-  '_22258_',
-  '_22259_',
-  '_22260_',
-  '_22261_',
-  '_22262_',
-  '_22263_',
-  '_22264_',
-  '_22265_',
-  '_22266_',
-  '_22267_',
-  '_22268_',
-  '_22269_',
-  '_22270_',
-  '_22271_',
-  '_22272_',
-  '_22273_',
-  '_22274_',
-  '_22275_',
-  '_22276_',
-  '_22277_',
-  '_22278_',
-  '_22279_',
-  '_22280_',
-  '_22281_',
-  '_22282_',
-  '_22283_',
-  '_22284_',
-  '_22285_',
-  '_22286_',
-  '_22287_',
-  '_22288_',
-  '_22289_',
-  '_22290_',
-  '_22291_',
-  '_22292_',
-  '_22293_',
-  '_22294_',
-  '_22295_',
-  '_22296_',
-  '_22297_',
-  '_22298_',
-  '_22299_',
-  '_22300_',
-  '_22301_',
-  '_22302_',
-  '_22303_',
-  '_22304_',
-  '_22305_',
-  '_22306_',
-  '_22307_',
-  '_22308_',
-  '_22309_',
-  '_22310_',
-  '_22311_',
-  '_22312_',
-  '_22313_',
-  '_22314_',
-  '_22315_',
-  '_22316_',
-  '_22317_',
-  '_22318_',
-  '_22319_',
-  '_22320_',
-  '_22321_',
-  '_22322_',
-  '_22323_',
-  '_22324_',
-  '_22325_',
-  '_22326_',
-  '_22327_',
-  '_22328_',
-  '_22329_',
-  '_22330_',
-  '_22331_',
-  '_22332_',
-  '_22333_',
-  '_22334_',
-  '_22335_',
-  '_22336_',
-  '_22337_',
-  '_22338_',
-  '_22339_',
-  '_22340_',
-  '_22341_',
-  '_22342_',
-  '_22343_',
-  '_22344_',
-  '_22345_',
-  '_22346_',
-  '_22347_',
-  '_22348_',
-  '_22349_',
-  '_22350_',
-  '_22352_',
-  '_22353_',
-  '_22354_',
-  '_22355_',
-  '_22356_',
-  '_22357_',
-  '_22358_',
-  '_22359_',
-  '_22360_',
-  '_22361_',
-  '_22362_',
-  '_22363_',
-  '_22364_',
-  '_22365_',
-  '_22366_',
-  '_22367_',
-  '_22370_',
-  '_22371_',
-  '_22372_',
-  '_22373_',
-  '_22375_',
-  '_22376_',
-  '_22378_',
-  '_22379_',
-  '_22380_',
-  '_22381_',
-  '_22383_',
-  '_22384_',
-  '_22385_',
-  '_22386_',
-  '_22387_',
-  '_22388_',
-  '_22389_',
-  '_22390_',
-  '_22391_',
-  '_22392_',
-  '_22393_',
-  '_22394_',
-  '_22395_',
-  '_22396_',
-  '_22397_',
-  '_22398_',
-  '_22399_',
-  '_22400_',
-  '_22402_',
-  '_22403_',
-  '_22404_',
-  '_22405_',
-  '_22406_',
-  '_22407_',
-  '_22408_',
-  '_22409_',
-  '_22410_',
-  '_22411_',
-  '_22412_',
-  '_22413_',
-  '_22414_',
-  '_22415_',
-  '_22416_',
-  '_22417_',
-  '_22418_',
-  '_22419_',
-  '_22420_',
-  '_22421_',
-  '_22422_',
-  '_22423_',
-  '_22424_',
-  '_22425_',
-  '_22426_',
-  '_22428_',
-  '_22429_',
-  '_22430_',
-  '_22431_',
-  '_22432_',
-  '_22435_',
-  '_22436_',
-  '_22437_',
-  '_22438_',
-  '_22439_',
-  '_22440_',
-  '_22441_',
-  '_22442_',
-  '_22443_',
-  '_22444_',
-  '_22445_',
-  '_22446_',
-  '_22447_',
-  '_22448_',
-  '_22449_',
-  '_22450_',
-  '_22451_',
-  '_22452_',
-  '_22453_',
-  '_22454_',
-  '_22455_',
-  '_22456_',
-  '_22457_',
-  '_22458_',
-  '_22459_',
-  '_22460_',
-  '_22461_',
-  '_22462_',
-  '_22463_',
-  '_22464_',
-  '_22465_',
-  '_22466_',
-  '_22467_',
-  '_22468_',
-  '_22469_',
-  '_22470_',
-  '_22471_',
-  '_22472_',
-  '_22473_',
-  '_22474_',
-  '_22475_',
-  '_22476_',
-  '_22477_',
-  '_22478_',
-  '_22479_',
-  '_22480_',
-  '_22481_',
-  '_22482_',
-  '_22483_',
-  '_22484_',
-  '_22485_',
-  '_22486_',
-  '_22487_',
-  '_22488_',
-  '_22489_',
-  '_22490_',
-  '_22491_',
-  '_22492_',
-  '_22493_',
-  '_22494_',
-  '_22495_',
-  '_22496_',
-  '_22497_',
-  '_22498_',
-  '_22499_',
-  '_22500_',
-  '_22501_',
-  '_22502_',
-  '_22503_',
-  '_22505_',
-  '_22506_',
-  '_22507_',
-  '_22508_',
-  '_22509_',
-  '_22510_',
-  '_22511_',
-  '_22512_',
-  '_22513_',
-  '_22515_',
-  '_22516_',
-  '_22517_',
-  '_22518_',
-  '_22519_',
-  '_22520_',
-  '_22522_',
-  '_22523_',
-  '_22524_',
-  '_22525_',
-  '_22526_',
-  '_22527_',
-  '_22528_',
-  '_22529_',
-  '_22530_',
-  '_22531_',
-  '_22532_',
-  '_22533_',
-  '_22534_',
-  '_22535_',
-  '_22536_',
-  '_22537_',
-  '_22538_',
-  '_22539_',
-  '_22540_',
-  '_22541_',
-  '_22542_',
-  '_22543_',
-  '_22544_',
-  '_22545_',
-  '_22547_',
-  '_22548_',
-  '_22549_',
-  '_22550_',
-  '_22551_',
-  '_22552_',
-  '_22553_',
-  '_22554_',
-  '_22555_',
-  '_22556_',
-  '_22557_',
-  '_22558_',
-  '_22559_',
-  '_22560_',
-  '_22561_',
-  '_22562_',
-  '_22563_',
-  '_22564_',
-  '_22565_',
-  '_22566_',
-  '_22567_',
-  '_22568_',
-  '_22569_',
-  '_22571_',
-  '_22572_',
-  '_22573_',
-  '_22574_',
-  '_22575_',
-  '_22576_',
-  '_22577_',
-  '_22578_',
-  '_22579_',
-  '_22580_',
-  '_22581_',
-  '_22582_',
-  '_22583_',
-  '_22584_',
-  '_22585_',
-  '_22586_',
-  '_22587_',
-  '_22588_',
-  '_22589_',
-  '_22590_',
-  '_22591_',
-  '_22592_',
-  '_22593_',
-  '_22594_',
-  '_22595_',
-  '_22596_',
-  '_22597_',
-  '_22598_',
-  '_22599_',
-  '_22600_',
-  '_22601_',
-  '_22602_',
-  '_22603_',
-  '_22604_',
-  '_22605_',
-  '_22606_',
-  '_22607_',
-  '_22608_',
-  '_22609_',
-  '_22610_',
-  '_22611_',
-  '_22612_',
-  '_22613_',
-  '_22614_',
-  '_22615_',
-  '_22616_',
-  '_22617_',
-  '_22618_',
-  '_22619_',
-  '_22620_',
-  '_22621_',
-  '_22622_',
-  '_22623_',
-  '_22624_',
-  '_22625_',
-  '_22626_',
-  '_22627_',
-  '_22628_',
-  '_22629_',
-  '_22630_',
-  '_22631_',
-  '_22632_',
-  '_22633_',
-  '_22634_',
-  '_22635_',
-  '_22636_',
-  '_22637_',
-  '_22638_',
-  '_22639_',
-  '_22640_',
-  '_22641_',
-  '_22642_',
-  '_22643_',
-  '_22644_',
-  '_22645_',
-  '_22646_',
-  '_22647_',
-  '_22648_',
-  '_22649_',
-  '_22650_',
-  '_22651_',
-  '_22652_',
-  '_22653_',
-  '_22654_',
-  '_22655_',
-  '_22656_',
-  '_22657_',
-  '_22658_',
-  '_22659_',
-  '_22660_',
-  '_22661_',
-  '_22662_',
-  '_22663_',
-  '_22664_',
-  '_22665_',
-  '_22666_',
-  '_22667_',
-  '_22668_',
-  '_22669_',
-  '_22670_',
-  '_22671_',
-  '_22672_',
-  '_22673_',
-  '_22674_',
-  '_22675_',
-  '_22676_',
-  '_22677_',
-  '_22678_',
-  '_22679_',
-  '_22680_',
-  '_22681_',
-  '_22682_',
-  '_22683_',
-  '_22684_',
-  '_22685_',
-  '_22686_',
-  '_22687_',
-  '_22688_',
-  '_22689_',
-  '_22690_',
-  '_22691_',
-  '_22692_',
-  '_22693_',
-  '_22694_',
-  '_22695_',
-  '_22696_',
-  '_22697_',
-  '_22698_',
-  '_22699_',
-  '_22700_',
-  '_22701_',
-  '_22702_',
-  '_22703_',
-  '_22704_',
-  '_22705_',
-  '_22706_',
-  '_22707_',
-  '_22708_',
-  '_22709_',
-  '_22710_',
-  '_22711_',
-  '_22712_',
-  '_22713_',
-  '_22714_',
-  '_22717_',
-  '_22719_',
-  '_22720_',
-  '_22721_',
-  '_22722_',
-  '_22723_',
-  '_22724_',
-  '_22725_',
-  '_22726_',
-  '_22727_',
-  '_22728_',
-  '_22729_',
-  '_22730_',
-  '_22731_',
-  '_22732_',
-  '_22733_',
-  '_22734_',
-  '_22735_',
-  '_22736_',
-  '_22737_',
-  '_22739_',
-  '_22740_',
-  '_22741_',
-  '_22742_',
-  '_22743_',
-  '_22744_',
-  '_22745_',
-  '_22746_',
-  '_22747_',
-  '_22748_',
-  '_22749_',
-  '_22750_',
-  '_22751_',
-  '_22752_',
-  '_22753_',
-  '_22754_',
-  '_22755_',
-  '_22756_',
-  '_22757_',
-  '_22758_',
-  '_22759_',
-  '_22760_',
-  '_22761_',
-  '_22762_',
-  '_22763_',
-  '_22764_',
-  '_22765_',
-  '_22766_',
-  '_22767_',
-  '_22768_',
-  '_22769_',
-  '_22770_',
-  '_22771_',
-  '_22774_',
-  '_22775_',
-  '_22776_',
-  '_22777_',
-  '_22778_',
-  '_22779_',
-  '_22780_',
-  '_22781_',
-  '_22782_',
-  '_22783_',
-  '_22784_',
-  '_22785_',
-  '_22786_',
-  '_22787_',
-  '_22788_',
-  '_22789_',
-  '_22790_',
-  '_22791_',
-  '_22792_',
-  '_22793_',
-  '_22794_',
-  '_22795_',
-  '_22796_',
-  '_22797_',
-  '_22798_',
-  '_22799_',
-  '_22800_',
-  '_22801_',
-  '_22802_',
-  '_22803_',
-  '_22804_',
-  '_22805_',
-  '_22806_',
-  '_22807_',
-  '_22808_',
-  '_22809_',
-  '_22810_',
-  '_22811_',
-  '_22812_',
-  '_22813_',
-  '_22814_',
-  '_22815_',
-  '_22816_',
-  '_22817_',
-  '_22818_',
-  '_22819_',
-  '_22820_',
-  '_22821_',
-  '_22822_',
-  '_22823_',
-  '_22824_',
-  '_22825_',
-  '_22826_',
-  '_22827_',
-  '_22828_',
-  '_22829_',
-  '_22830_',
-  '_22831_',
-  'fanout4330',
-  'fanout5594',
+  'fanout4515',
+  'fanout4570',
+  'fanout4593',
+  'fanout4607',
+  'fanout4647',
+  'fanout5912',
+  'fanout5948',
+  'rebuffer1826',
+  'rebuffer1827',
+  'rebuffer1828',
+  'rebuffer1830',
   'rebuffer1832',
-  'rebuffer1833',
   'rebuffer1834',
-  'rebuffer1835',
   'rebuffer1836',
   'rebuffer1837',
   'rebuffer1838',
   'rebuffer1839',
-  'rebuffer1840',
-  'rebuffer1841',
   'rebuffer1842',
   'rebuffer1843',
   'rebuffer1844',
   'rebuffer1846',
-  'rebuffer1847',
   'rebuffer1848',
   'rebuffer1849',
   'rebuffer1850',
@@ -1911,116 +1928,79 @@ except = [
   'rebuffer1859',
   'rebuffer1860',
   'rebuffer1861',
-  'rebuffer1863',
-  'rebuffer1865',
+  'rebuffer1864',
   'rebuffer1866',
   'rebuffer1867',
   'rebuffer1868',
   'rebuffer1869',
   'rebuffer1870',
   'rebuffer1871',
-  'rebuffer1872',
+  'rebuffer1873',
+  'rebuffer1875',
   'rebuffer1876',
   'rebuffer1877',
-  'rebuffer1878',
-  'rebuffer1879',
+  'rebuffer1880',
   'rebuffer1882',
-  'rebuffer1883',
-  'rebuffer1884',
-  'rebuffer1885',
-  'rebuffer1886',
-  'rebuffer1887',
-  'rebuffer1888',
-  'rebuffer1889',
-  'rebuffer1890',
-  'rebuffer1891',
-  'rebuffer1892',
-  'rebuffer1893',
-  'rebuffer1894',
-  'rebuffer1895',
-  'rebuffer1896',
-  'rebuffer1897',
-  'rebuffer1898',
-  'rebuffer1899',
-  'rebuffer1900',
-  'rebuffer1901',
-  'rebuffer1902',
-  'rebuffer1903',
-  'rebuffer1904',
-  'rebuffer1905',
-  'rebuffer1906',
-  'rebuffer1907',
-  'rebuffer2335',
-  'rebuffer2343',
-  'rebuffer2344',
-  'rebuffer2444',
-  'rebuffer2445',
-  'rebuffer2446',
-  'rebuffer2448',
-  'rebuffer2449',
-  'rebuffer2450',
-  'rebuffer2561',
-  'rebuffer2563',
-  'rebuffer2604',
-  'rebuffer2605',
-  'rebuffer2606',
-  'rebuffer2607',
-  'rebuffer2608',
-  'rebuffer2609',
-  'rebuffer2611',
-  'rebuffer3210',
-  'rebuffer3211',
-  'rebuffer3212',
-  'rebuffer3367',
-  'rebuffer3408',
-  'rebuffer3493',
-  'rebuffer3564',
-  'rebuffer3570',
-  'rebuffer3574',
-  'rebuffer3687',
-  'rebuffer3688',
-  'rebuffer3790',
-  'rebuffer3792',
-  'rebuffer3826',
-  'rebuffer3853',
-  'rebuffer3876',
-  'rebuffer3889',
-  'rebuffer3956',
-  'rebuffer4083',
-  'rebuffer4086',
-  'rebuffer4088',
+  'rebuffer2209',
+  'rebuffer2300',
+  'rebuffer2301',
+  'rebuffer2341',
+  'rebuffer2342',
+  'rebuffer2503',
+  'rebuffer2504',
+  'rebuffer2505',
+  'rebuffer2506',
+  'rebuffer2507',
+  'rebuffer2634',
+  'rebuffer2635',
+  'rebuffer2636',
+  'rebuffer2637',
+  'rebuffer2641',
+  'rebuffer2642',
+  'rebuffer3218',
+  'rebuffer3221',
+  'rebuffer3223',
+  'rebuffer3224',
+  'rebuffer3225',
+  'rebuffer3226',
+  'rebuffer3227',
+  'rebuffer3228',
+  'rebuffer3229',
+  'rebuffer3231',
+  'rebuffer3232',
+  'rebuffer3233',
+  'rebuffer3234',
+  'rebuffer3235',
+  'rebuffer3236',
+  'rebuffer3238',
+  'rebuffer3277',
+  'rebuffer3278',
+  'rebuffer3282',
+  'rebuffer3283',
+  'rebuffer3543',
+  'rebuffer3618',
+  'rebuffer3640',
+  'rebuffer3645',
+  'rebuffer3648',
+  'rebuffer3651',
+  'rebuffer3783',
+  'rebuffer3836',
+  'rebuffer3951',
   'rebuffer4196',
-  'rebuffer4216',
-  'rebuffer4217',
-  'rebuffer4246',
-  'rebuffer4247',
-  'rebuffer4263',
-  'rebuffer4264',
-  'rebuffer4268',
-  'rebuffer4269',
-  'rebuffer4403',
-  'rebuffer4404',
-  'rebuffer4405',
-  'rebuffer4406',
-  'rebuffer4407',
-  'rebuffer4408',
-  'rebuffer4409',
-  'rebuffer4410',
-  'rebuffer4411',
-  'rebuffer4412',
-  'rebuffer4413',
-  'rebuffer4414',
-  'rebuffer4415',
-  'rebuffer4416',
-  'rebuffer4417',
-  'rebuffer4418',
-  'rebuffer4419',
-  'rebuffer4420',
-  'rebuffer4547',
-  'rebuffer4580',
+  'rebuffer4239',
+  'rebuffer4240',
+  'rebuffer4291',
+  'rebuffer4688',
+  'rebuffer4689',
+  'rebuffer4690',
   'rebuffer4691',
-  'rebuffer4781',
-  'rebuffer4782',
-  'rebuffer4783',
-  'rebuffer5384',
+  'rebuffer4692',
+  'rebuffer4693',
+  'rebuffer4694',
+  'rebuffer4721',
+  'rebuffer4735',
+  'rebuffer4841',
+  'rebuffer5029',
+  'rebuffer5035',
+  'rebuffer5054',
 ]
