@@ -194,3 +194,16 @@ exist at that stage.
      - 0
      - as runs 08, 09
      - ``11-release-1.0.1.rst``
+   * - 12
+     - branch, combiner
+     - fe51b47
+     - Power trials t1 to t3 on routed partitions, equivalence trials of the
+       delay buffer, then both levels and both ECO levels to sign-off
+       (figures recorded)
+     - branch +0.297, combiner +0.543
+     - 0
+     - branch +0.095, combiner +0.087
+     - -
+     - 0
+     - branch 254,491; combiner 410,740
+     - ``12-power-recovery.rst``
