@@ -166,3 +166,10 @@ $(ECO_EQUIVALENCE)/result.txt: $(ECO_FINAL)/final.v $(ECO_NETLIST) tools/eqcheck
 
 .PHONY: eco-equivalence-layout
 eco-equivalence-layout: $(ECO_EQUIVALENCE)/result.txt
+
+# The ECO's partition with the FIR held as a box, from the patched source.
+# The two jobs prove the hierarchical netlist of equivalence_boxed, which is
+# not the ECO's flat synthesis netlist.
+.PHONY: eco-equivalence-boxed
+eco-equivalence-boxed:
+	$(MAKE) $(ECO_SYNTH) EQUIVALENCE_BUDGET=1200 equivalence_boxed

@@ -64,3 +64,71 @@ equivalence:       equivalence_place equivalence_final
 equivalence_place: $(BUILD)/equivalence/result.txt
 equivalence_final: $(BUILD)/equivalence_final/result.txt
 equivalence_synth: $(BUILD)/equivalence_synth/result.txt
+
+# ----------------------------------------------------------------------------
+# Proof with one module held as a box
+# ----------------------------------------------------------------------------
+# Where the whole job ends without an answer, one module is proved alone,
+# and held as a box in a second job over the rest of the partition. Each
+# job proves a netlist of its own, synthesized by the flow's script and
+# settings: the module alone as its top, and the partition with the module
+# left as a box. The two make a hierarchical netlist of the partition. It
+# stands beside the flow's flat netlist, which these jobs do not cover.
+# The module alone reads the partition's constraints. Their lines that name
+# the partition's ports only warn, so it is timed on its clock alone.
+EQUIVALENCE_BOX_branch = widely_linear_fir
+EQUIVALENCE_BOX        = $(EQUIVALENCE_BOX_$(DESIGN))
+BOXED                  = $(BUILD)/boxed
+boxed_module_sources   = $(filter %_pkg.sv,$(VERILOG_FILES)) $(RTL_LIBRARY_DIR)/$(EQUIVALENCE_BOX).sv
+boxed_synthesis        = SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_LEF_FILES="$(LEF_FILES)" THREADS=$(THREADS) \
+                         RTL_LIBRARY_DIR=$(RTL_LIBRARY_DIR) $(SYNTHESIS)
+
+$(eval $(call stamp_rule,boxed,$(VERILOG_FILES) $(wildcard $(RTL_LIBRARY_DIR)/*.sv) $(SDC_FILES) \
+  $(DESIGN_CONFIG) tools/synth.tcl tools/eqcheck/synth_boxed.tcl tools/eqcheck/job.yaml.in \
+  tools/eqcheck/remove_ports.py))
+
+# Synthesis of the module and of the rest
+$(BOXED)/module/synth/$(EQUIVALENCE_BOX).v: $(call stamp,boxed)
+	@test -n "$(EQUIVALENCE_BOX)" || { echo "No module to hold as a box in $(DESIGN)."; exit 1; }
+	rm -rf $(BOXED)/module/synth
+	mkdir -p $(BOXED)/module/synth
+	DESIGN_NAME=$(EQUIVALENCE_BOX) VERILOG_FILES="$(boxed_module_sources)" SYNTH_DIR=$(BOXED)/module/synth \
+	  $(boxed_synthesis) tools/synth.tcl 2>&1 | tee $(BOXED)/module/synth/synth.log
+
+$(BOXED)/rest/synth/$(DESIGN_NAME).v: $(call stamp,boxed)
+	@test -n "$(EQUIVALENCE_BOX)" || { echo "No module to hold as a box in $(DESIGN)."; exit 1; }
+	rm -rf $(BOXED)/rest/synth
+	mkdir -p $(BOXED)/rest/synth
+	SYNTH_BOX_MODULES="$(EQUIVALENCE_BOX)" SYNTH_DIR=$(BOXED)/rest/synth \
+	  $(boxed_synthesis) tools/eqcheck/synth_boxed.tcl 2>&1 | tee $(BOXED)/rest/synth/synth.log
+
+# $(call boxed_job,PART,TOP,SOURCES,REFERENCE_OPTIONS,REMOVED_PORT)
+# As the flow's own job, with the stages of the part's own synthesis. The
+# module has no scan output, so its netlist is copied as it stands.
+define boxed_job
+$(BOXED)/$(1)/equivalence/result.txt: EQCHECK_HOME = $$(realpath $(BOXED)/$(1))
+$(BOXED)/$(1)/equivalence/result.txt: $(BOXED)/$(1)/synth/$(2).v
+	@test -n "$$(EQCHECK_HOME)" || { echo "No folder $(BOXED)/$(1)."; exit 1; }
+	rm -rf $$(EQCHECK_HOME)/equivalence
+	mkdir -p $$(EQCHECK_HOME)/equivalence/in
+	$(SYNTHESIS) ref --top $(2) $(addprefix --lib ,$(SLOW_LIB_FILES)) $(4) $(addprefix --remove-port ,$(5)) \
+	  -y $(RTL_LIBRARY_DIR) +libext+.sv --findings $$(EQCHECK_HOME)/equivalence/in/findings.txt \
+	  -o $$(EQCHECK_HOME)/equivalence/in/reference.v $(3)
+	$(if $(5),$(PYTHON) tools/eqcheck/remove_ports.py $$< $$(EQCHECK_HOME)/equivalence/in/netlist.v $(5),cp $$< $$(EQCHECK_HOME)/equivalence/in/netlist.v)
+	cp -r $(BOXED)/$(1)/synth/stages $$(EQCHECK_HOME)/equivalence/in/stages
+	cp $(SLOW_LIB_FILES) $$(EQCHECK_HOME)/equivalence/in/
+	sed -e 's|@TOP@|$(2)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIB_FILES),'in/$(notdir $(lib))',)|" \
+	  -e "s|@CLOCKS@|$(foreach clock,$(EQUIVALENCE_CLOCKS),'$(clock)',)|" \
+	  -e 's|@CONTROL_RULE@|$(EQUIVALENCE_CONTROL_RULE)|' -e "s|@HINTS@|'in/stages'|" \
+	  -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' -e 's|,\]|]|' \
+	  tools/eqcheck/job.yaml.in > $$(EQCHECK_HOME)/equivalence/job.yaml
+	cd $$(EQCHECK_HOME)/equivalence && $(EQUIVALENCE) --config job.yaml --keep keep | tee result.txt
+endef
+
+# Jobs of the module and of the rest
+$(eval $(call boxed_job,module,$(EQUIVALENCE_BOX),$(boxed_module_sources),,))
+$(eval $(call boxed_job,rest,$(DESIGN_NAME),$(VERILOG_FILES),--blackbox $(EQUIVALENCE_BOX),scan_out))
+
+.PHONY: equivalence_boxed
+equivalence_boxed: $(BOXED)/module/equivalence/result.txt $(BOXED)/rest/equivalence/result.txt
