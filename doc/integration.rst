@@ -118,16 +118,19 @@ in ``runs/``.
 8 Signed-off layouts
 ====================
 
-The layouts that were signed off are listed in the following table. Run 10
-rebuilt all four from a clean clone of release 1.0, byte for byte the
-layouts of runs 08 and 09, and run 11 rebuilt them from a clean clone of
-release 1.0.1, byte for byte the same again.
+The layouts that were signed off are listed in the following table. Release
+1.1 lowered the partition's power and changed its layout and timing views,
+with its outline, pins and SRAM placement kept, so the top was laid out
+again on the new views. Run 12 built them, and run 13 rebuilt all four from
+a fresh clone of release 1.1, byte for byte the same. The layouts of
+releases 1.0 and 1.0.1 (runs 08 to 11) are replaced by these; views of
+the two releases must not be mixed.
 
 ================  ==========================  ===============  ================
 Level             Contents                    Runs             Commit
 ================  ==========================  ===============  ================
-``branch``        Frozen partition            08, 10, 11       2ca60e0 (1.0.1)
-``combiner``      Top with frozen partitions  08, 10, 11       2ca60e0 (1.0.1)
-``branch_eco``    Partition after the ECO     09, 10, 11       2ca60e0 (1.0.1)
-``combiner_eco``  Top with ECO partitions     09, 10, 11       2ca60e0 (1.0.1)
+``branch``        Partition                   12, 13           07d1750 (1.1)
+``combiner``      Top with those partitions   12, 13           07d1750 (1.1)
+``branch_eco``    Partition after the ECO     12, 13           07d1750 (1.1)
+``combiner_eco``  Top with ECO partitions     12, 13           07d1750 (1.1)
 ================  ==========================  ===============  ================

@@ -148,6 +148,35 @@ written with ``--record``:
 The tree has 257 buffers and eight levels, with a latency of 0.72 to 1.28
 ns and 554 ps of skew (1.03 to 1.53 ns and 498 ps in 1.0.1).
 
+``scripts/power_split.py`` gave these parts of the tree, release 1.0.1
+first and release 1.1 second:
+
+.. code-block:: text
+
+   part                                     buffers  sinks    cap fF switched fF  cells mW
+   trunk clk                                    122     50      2166        2139     1.027
+   u_fir.u_product_gate.u_cell                   42    116      1343        1294     0.322
+   u_delay.u_read_gate.u_cell                    23     75       775         744     0.179
+   u_fir.u_sum_gate.u_cell                       17     64       755         728     0.179
+   u_fir.u_line_gate.u_cell                      17     48       475         457     0.110
+   u_lms.u_second_gate.u_cell                    26     96       903         432     0.106
+   u_lms.u_first_gate.u_cell                     16     96       872         420     0.104
+   20 more gated subtrees                       209    776      8069        1679     0.406
+   all gated subtrees                           350   1271     13192        5754     1.407
+
+.. code-block:: text
+
+   part                                     buffers  sinks    cap fF switched fF  cells mW
+   trunk clk                                     40     50      1559        1530     0.852
+   u_fir.u_product_gate.u_cell                   23    116       790         757     0.281
+   u_fir.u_sum_gate.u_cell                       11     64       494         473     0.200
+   u_lms.u_second_gate.u_cell                    15     96       673         322     0.134
+   u_lms.u_first_gate.u_cell                     15     96       658         314     0.130
+   u_fir.u_line_gate.u_cell                       8     48       326         311     0.119
+   u_input.u_data_gate.u_cell                     8     24       258         246     0.078
+   22 more gated subtrees                       137    827      6386        1447     0.575
+   all gated subtrees                           217   1271      9585        3871     1.518
+
 6 The top
 =========
 
