@@ -207,3 +207,16 @@ exist at that stage.
      - 0
      - branch 254,491; combiner 410,740
      - ``12-power-recovery.rst``
+   * - 13
+     - all four
+     - 07d1750
+     - make signoff from a fresh clone with no build folder, release bars,
+       SIGNOFF PASS at every level with the power goals met; ECO RTL
+       equivalence step undecided
+     - branch +0.297, combiner +0.543, branch_eco +0.175
+     - 0
+     - branch +0.095, combiner +0.087
+     - -
+     - 0
+     - as run 12; branch_eco 280,824
+     - ``13-release-1.1.rst``
