@@ -23,7 +23,7 @@ top's own logic is 23.178 mW.
 port to give the ungated trunk and each gated subtree. Logic belongs to the
 unit of the nearest register or macro that it feeds. The partition's split
 is given in the following table, before the change and for the release
-(commit fe51b47, built in section 5).
+(commit fe51b47, built in section 6).
 
 =================================  ===========  ===========  ==========
 Group                              1.0.1 (mW)   1.1 (mW)     Change
@@ -119,8 +119,49 @@ t1's RTL, operators built as in 1.0.1          Open after 180 s
 The last variant is taken (commit fe51b47). The previous-sample register
 then also loads at a delay of 0, where nothing reads it.
 
-4 Pins
-======
+4 Delay changes under test
+==========================
+
+The gates of section 3 act at a change of the delay regime (0, 1, or 2
+and more). The locked ``delay`` case reaches the changes in the following
+table, by the partition's cycle of each ``DELAY`` write (read from the
+model's run of that case).
+
+=============  ======  ============================  ===============================
+Window         Cycle   Change                        Traffic
+=============  ======  ============================  ===============================
+h_main         575     0 to 6 (0 to 2+)              Full
+h_main         1379    6 to 255 (2+ to 2+)           Full
+h_main         1841    255 to 0 (2+ to 0)            Full
+h_main         2079    0 to 106 (0 to 2+)            Full
+h_main         3767    106 to 1 (2+ to 1)            Full
+h_diversity    2069    0 to 100 (0 to 2+)            Full
+h_diversity    3777    100 to 1 (2+ to 1)            Full
+v_main         2553    0 to 1                        Full
+v_main         2883    1 to 60 (1 to 2+)             Random, no sample at the change
+v_main         3337    60 to 0 (2+ to 0)             Full
+v_main         3787    0 to 1                        Full
+v_diversity    1031    0 to 2 (0 to 2+)              Full
+v_diversity    2563    2 to 3 (2+ to 2+)             Full
+v_diversity    2893    3 to 62 (2+ to 2+)            Random
+v_diversity    3347    62 to 2 (2+ to 2+)            Full
+v_diversity    3797    2 to 1 (2+ to 1)              Full
+=============  ======  ============================  ===============================
+
+It never changes a delay from 1 to 0, and from 1 to 2 or more only in
+bursty traffic with no sample in the cycle of the change. Its taps also
+weight only the odd samples. The new case ``regimes`` (model first, in
+``model/gen_cases.py``) makes all six changes at full rate on h_main and
+v_diversity, an SRAM delay to another, two close pairs through a delay of
+1, and three changes in bursts, with both direct taps weighted. After each
+change the first output that carries a word from the bypass, the
+previous-sample register or the SRAM comes 8 to 18 cycles later at full
+rate, and every filtered output is compared. The mutants under
+``tests/mutants`` in which the SRAM write gate or the bypass gate reads the
+delay a cycle late fail both ``regimes`` and ``delay``.
+
+5 Pins
+=====
 
 The first full build also showed that the pin placer had moved 101 of the
 168 partition pins inside their groups (``cfg_`` from 523-580 um to 314-580
@@ -129,7 +170,7 @@ placed from a file generated from the release 1.0.1 layout, and the
 floorplan check compares every pin with it. In the rebuilt partition every
 pin has its release 1.0.1 layer and position.
 
-5 The release 1.1 partition
+6 The release 1.1 partition
 ===========================
 
 Commit fe51b47 with the tree of t2 was built with ``make DESIGN=branch all
@@ -177,7 +218,7 @@ first and release 1.1 second:
    22 more gated subtrees                       137    827      6386        1447     0.575
    all gated subtrees                           217   1271      9585        3871     1.518
 
-6 The top
+7 The top
 =========
 
 The top was laid out again on the views of the release 1.1 partition, and

@@ -67,7 +67,7 @@ combiner_eco    +0.543 ns       +0.313 ns       +3.186 ns       +0.087 ns
 
 The partition's power fell by 15.7% and the ECO partition's by 15.1%. The
 top's own logic draws 106.70 - 4 x 20.873 = 23.21 mW, 0.03 mW more than in
-release 1.0.1 (run 12, section 6, and ``signoff/pending``). Flat timing
+release 1.0.1 (run 12, section 7, and ``signoff/pending``). Flat timing
 across both levels, with the partitions' netlists and parasitics in the
 top, gave the worst slacks in the following table (func mode; shift has
 more margin).
@@ -108,7 +108,7 @@ The project's own checks passed on both pairs of final netlists:
 Sign-off's mutant checks gave 29 of 30 and 20 of 20 at ``branch`` and
 ``branch_eco``, and 30 of 30 and 20 of 20 at both tops. The survivor is the
 write pointer's reset, as before (Design Review, section 5, case 24), whose
-reason still holds with the write hold-off (section 6).
+reason still holds with the write hold-off (Design Review, section 6).
 
 4 Layouts
 =========
