@@ -12,6 +12,8 @@ except = [
   '_16404_',
   '_16405_',
   '_16406_',
+  '_16407_',
+  '_16410_',
   '_16411_',
   '_16415_',
   '_16416_',
@@ -81,7 +83,6 @@ except = [
   '_16592_',
   '_16597_',
   '_16599_',
-  '_16600_',
   '_16719_',
   '_16720_',
   '_16725_',
@@ -102,6 +103,7 @@ except = [
   '_16744_',
   '_16745_',
   '_16958_',
+  '_16999_',
   '_17064_',
   '_17066_',
   '_17067_',
@@ -113,8 +115,6 @@ except = [
   '_17077_',
   '_17079_',
   '_17080_',
-  '_17081_',
-  '_17082_',
   '_17083_',
   '_17084_',
   '_17085_',
@@ -333,8 +333,6 @@ except = [
   '_18595_',
   '_18596_',
   '_18597_',
-  '_18598_',
-  '_18599_',
   '_18600_',
   '_18601_',
   '_18602_',
@@ -378,7 +376,6 @@ except = [
   '_18643_',
   '_18644_',
   '_18645_',
-  '_18646_',
   '_18647_',
   '_18648_',
   '_18649_',
@@ -387,8 +384,6 @@ except = [
   '_18652_',
   '_18653_',
   '_18654_',
-  '_18655_',
-  '_18656_',
   '_18657_',
   '_18658_',
   '_18659_',
@@ -452,8 +447,6 @@ except = [
   '_19082_',
   '_19083_',
   '_19084_',
-  '_19085_',
-  '_19086_',
   '_19087_',
   '_19088_',
   '_19089_',
@@ -592,7 +585,6 @@ except = [
   '_19733_',
   '_19734_',
   '_19735_',
-  '_19736_',
   '_19738_',
   '_19739_',
   '_19740_',
@@ -645,7 +637,6 @@ except = [
   '_19790_',
   '_19791_',
   '_19792_',
-  '_19793_',
   '_19794_',
   '_19795_',
   '_19796_',
@@ -1082,7 +1073,6 @@ except = [
   '_21104_',
   '_21105_',
   '_21106_',
-  '_21107_',
   '_21108_',
   '_21109_',
   '_21110_',
@@ -1163,7 +1153,6 @@ except = [
   '_21187_',
   '_21188_',
   '_21189_',
-  '_21192_',
   '_21193_',
   '_21194_',
   '_21195_',
@@ -1388,7 +1377,6 @@ except = [
   '_21563_',
   '_21564_',
   '_21565_',
-  '_21566_',
   '_21567_',
   '_21569_',
   '_21570_',
@@ -1438,7 +1426,6 @@ except = [
   '_21614_',
   '_21615_',
   '_21616_',
-  '_21617_',
   '_21618_',
   '_21619_',
   '_21620_',
@@ -1455,6 +1442,7 @@ except = [
   '_21632_',
   '_21633_',
   '_21634_',
+  '_21636_',
   '_21637_',
   '_21638_',
   '_21639_',
@@ -1463,10 +1451,7 @@ except = [
   '_21642_',
   '_21643_',
   '_21644_',
-  '_21645_',
   '_21646_',
-  '_21647_',
-  '_21648_',
   '_21649_',
   '_21650_',
   '_21651_',
@@ -1587,8 +1572,6 @@ except = [
   '_21768_',
   '_21769_',
   '_21770_',
-  '_21771_',
-  '_21772_',
   '_21773_',
   '_21774_',
   '_21775_',
@@ -1618,7 +1601,6 @@ except = [
   '_21799_',
   '_21800_',
   '_21801_',
-  '_21802_',
   '_21803_',
   '_21804_',
   '_21805_',
@@ -1631,11 +1613,9 @@ except = [
   '_21812_',
   '_21813_',
   '_21814_',
-  '_21815_',
   '_21816_',
   '_21817_',
   '_21818_',
-  '_21819_',
   '_21820_',
   '_21821_',
   '_21822_',
@@ -1686,8 +1666,6 @@ except = [
   '_21867_',
   '_21868_',
   '_21869_',
-  '_21870_',
-  '_21871_',
   '_21872_',
   '_21873_',
   '_21874_',
@@ -1722,12 +1700,9 @@ except = [
   '_21903_',
   '_21904_',
   '_21905_',
-  '_21906_',
   '_21907_',
   '_21908_',
   '_21909_',
-  '_21910_',
-  '_21911_',
   '_21912_',
   '_21913_',
   '_21914_',
@@ -1780,6 +1755,7 @@ except = [
   '_21962_',
   '_21963_',
   '_21964_',
+  '_21965_',
   '_21966_',
   '_21967_',
   '_21968_',
@@ -1897,9 +1873,9 @@ except = [
   'fanout4570',
   'fanout4593',
   'fanout4607',
+  'fanout4608',
+  'fanout4625',
   'fanout4647',
-  'fanout5912',
-  'fanout5948',
   'rebuffer1826',
   'rebuffer1827',
   'rebuffer1828',
@@ -1935,11 +1911,16 @@ except = [
   'rebuffer1869',
   'rebuffer1870',
   'rebuffer1871',
+  'rebuffer1872',
   'rebuffer1873',
+  'rebuffer1874',
   'rebuffer1875',
   'rebuffer1876',
   'rebuffer1877',
+  'rebuffer1878',
+  'rebuffer1879',
   'rebuffer1880',
+  'rebuffer1881',
   'rebuffer1882',
   'rebuffer2209',
   'rebuffer2300',
@@ -1955,7 +1936,6 @@ except = [
   'rebuffer2635',
   'rebuffer2636',
   'rebuffer2637',
-  'rebuffer2641',
   'rebuffer2642',
   'rebuffer3218',
   'rebuffer3221',
@@ -1966,6 +1946,7 @@ except = [
   'rebuffer3227',
   'rebuffer3228',
   'rebuffer3229',
+  'rebuffer3230',
   'rebuffer3231',
   'rebuffer3232',
   'rebuffer3233',
@@ -1984,23 +1965,43 @@ except = [
   'rebuffer3648',
   'rebuffer3651',
   'rebuffer3783',
+  'rebuffer3804',
   'rebuffer3836',
   'rebuffer3951',
   'rebuffer4196',
   'rebuffer4239',
   'rebuffer4240',
   'rebuffer4291',
-  'rebuffer4688',
-  'rebuffer4689',
-  'rebuffer4690',
-  'rebuffer4691',
-  'rebuffer4692',
-  'rebuffer4693',
-  'rebuffer4694',
-  'rebuffer4721',
-  'rebuffer4735',
-  'rebuffer4841',
-  'rebuffer5029',
-  'rebuffer5035',
-  'rebuffer5054',
+  'rebuffer4720',
+  'rebuffer4731',
+  'rebuffer4765',
+  'rebuffer4972',
+  'rebuffer4973',
+  'rebuffer5007',
+  'rebuffer5010',
+  'remap5128',
+  'remap5129',
+  'remap5166',
+  'remap5167',
+  'remap5236',
+  'remap5237',
+  'remap5257',
+  'remap5258',
+  'remap5358',
+  'remap5359',
+  'remap5360',
+  'remap5361',
+  'remap5362',
+  'remap5363',
+  'remap5364',
+  'remap5379',
+  'remap5399',
+  'remap5400',
+  'remap5426',
+  'remap5427',
+  'remap5428',
+  'remap5429',
+  'remap5430',
+  'remap5486',
+  'remap5487',
 ]
