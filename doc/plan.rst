@@ -538,11 +538,7 @@ delayed to match the ``clk`` tree at the registers that exchange data. The
 kit's fanout limit of 8 binds the clock trees too. The partition's tree
 builder places its repeaters where its own slew and delay aims need them,
 without a fixed distance, which in release 1.0.1 filled the ungated trunk
-with chains of single-load buffers. That tree reaches the registers about
-0.25 ns sooner, while the top was laid out for the partition's insertion
-delay of release 1.0.1, so delay cells beside the partition's clock port
-bring the mean arrival at the registers back to that of release 1.0.1
-(1.497 ns at the slow corner after the tree).
+with chains of single-load buffers.
 
 Each partition has four scan chains that go straight to top ports. The top
 has its own chains, seven for ``clk`` and one for ``aclk``, each inside one

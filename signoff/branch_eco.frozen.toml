@@ -12,8 +12,6 @@ except = [
   '_16404_',
   '_16405_',
   '_16406_',
-  '_16407_',
-  '_16410_',
   '_16411_',
   '_16415_',
   '_16416_',
@@ -83,6 +81,7 @@ except = [
   '_16592_',
   '_16597_',
   '_16599_',
+  '_16600_',
   '_16719_',
   '_16720_',
   '_16725_',
@@ -103,7 +102,6 @@ except = [
   '_16744_',
   '_16745_',
   '_16958_',
-  '_16999_',
   '_17064_',
   '_17066_',
   '_17067_',
@@ -115,6 +113,8 @@ except = [
   '_17077_',
   '_17079_',
   '_17080_',
+  '_17081_',
+  '_17082_',
   '_17083_',
   '_17084_',
   '_17085_',
@@ -333,6 +333,8 @@ except = [
   '_18595_',
   '_18596_',
   '_18597_',
+  '_18598_',
+  '_18599_',
   '_18600_',
   '_18601_',
   '_18602_',
@@ -376,6 +378,7 @@ except = [
   '_18643_',
   '_18644_',
   '_18645_',
+  '_18646_',
   '_18647_',
   '_18648_',
   '_18649_',
@@ -384,6 +387,8 @@ except = [
   '_18652_',
   '_18653_',
   '_18654_',
+  '_18655_',
+  '_18656_',
   '_18657_',
   '_18658_',
   '_18659_',
@@ -447,6 +452,8 @@ except = [
   '_19082_',
   '_19083_',
   '_19084_',
+  '_19085_',
+  '_19086_',
   '_19087_',
   '_19088_',
   '_19089_',
@@ -585,6 +592,7 @@ except = [
   '_19733_',
   '_19734_',
   '_19735_',
+  '_19736_',
   '_19738_',
   '_19739_',
   '_19740_',
@@ -637,6 +645,7 @@ except = [
   '_19790_',
   '_19791_',
   '_19792_',
+  '_19793_',
   '_19794_',
   '_19795_',
   '_19796_',
@@ -1073,6 +1082,7 @@ except = [
   '_21104_',
   '_21105_',
   '_21106_',
+  '_21107_',
   '_21108_',
   '_21109_',
   '_21110_',
@@ -1153,6 +1163,7 @@ except = [
   '_21187_',
   '_21188_',
   '_21189_',
+  '_21192_',
   '_21193_',
   '_21194_',
   '_21195_',
@@ -1377,6 +1388,7 @@ except = [
   '_21563_',
   '_21564_',
   '_21565_',
+  '_21566_',
   '_21567_',
   '_21569_',
   '_21570_',
@@ -1426,6 +1438,7 @@ except = [
   '_21614_',
   '_21615_',
   '_21616_',
+  '_21617_',
   '_21618_',
   '_21619_',
   '_21620_',
@@ -1442,7 +1455,6 @@ except = [
   '_21632_',
   '_21633_',
   '_21634_',
-  '_21636_',
   '_21637_',
   '_21638_',
   '_21639_',
@@ -1451,7 +1463,10 @@ except = [
   '_21642_',
   '_21643_',
   '_21644_',
+  '_21645_',
   '_21646_',
+  '_21647_',
+  '_21648_',
   '_21649_',
   '_21650_',
   '_21651_',
@@ -1572,6 +1587,8 @@ except = [
   '_21768_',
   '_21769_',
   '_21770_',
+  '_21771_',
+  '_21772_',
   '_21773_',
   '_21774_',
   '_21775_',
@@ -1601,6 +1618,7 @@ except = [
   '_21799_',
   '_21800_',
   '_21801_',
+  '_21802_',
   '_21803_',
   '_21804_',
   '_21805_',
@@ -1613,9 +1631,11 @@ except = [
   '_21812_',
   '_21813_',
   '_21814_',
+  '_21815_',
   '_21816_',
   '_21817_',
   '_21818_',
+  '_21819_',
   '_21820_',
   '_21821_',
   '_21822_',
@@ -1666,6 +1686,8 @@ except = [
   '_21867_',
   '_21868_',
   '_21869_',
+  '_21870_',
+  '_21871_',
   '_21872_',
   '_21873_',
   '_21874_',
@@ -1700,9 +1722,12 @@ except = [
   '_21903_',
   '_21904_',
   '_21905_',
+  '_21906_',
   '_21907_',
   '_21908_',
   '_21909_',
+  '_21910_',
+  '_21911_',
   '_21912_',
   '_21913_',
   '_21914_',
@@ -1755,7 +1780,6 @@ except = [
   '_21962_',
   '_21963_',
   '_21964_',
-  '_21965_',
   '_21966_',
   '_21967_',
   '_21968_',
@@ -1873,9 +1897,9 @@ except = [
   'fanout4570',
   'fanout4593',
   'fanout4607',
-  'fanout4608',
-  'fanout4625',
   'fanout4647',
+  'fanout5912',
+  'fanout5948',
   'rebuffer1826',
   'rebuffer1827',
   'rebuffer1828',
@@ -1911,16 +1935,11 @@ except = [
   'rebuffer1869',
   'rebuffer1870',
   'rebuffer1871',
-  'rebuffer1872',
   'rebuffer1873',
-  'rebuffer1874',
   'rebuffer1875',
   'rebuffer1876',
   'rebuffer1877',
-  'rebuffer1878',
-  'rebuffer1879',
   'rebuffer1880',
-  'rebuffer1881',
   'rebuffer1882',
   'rebuffer2209',
   'rebuffer2300',
@@ -1936,6 +1955,7 @@ except = [
   'rebuffer2635',
   'rebuffer2636',
   'rebuffer2637',
+  'rebuffer2641',
   'rebuffer2642',
   'rebuffer3218',
   'rebuffer3221',
@@ -1946,7 +1966,6 @@ except = [
   'rebuffer3227',
   'rebuffer3228',
   'rebuffer3229',
-  'rebuffer3230',
   'rebuffer3231',
   'rebuffer3232',
   'rebuffer3233',
@@ -1965,43 +1984,23 @@ except = [
   'rebuffer3648',
   'rebuffer3651',
   'rebuffer3783',
-  'rebuffer3804',
   'rebuffer3836',
   'rebuffer3951',
   'rebuffer4196',
   'rebuffer4239',
   'rebuffer4240',
   'rebuffer4291',
-  'rebuffer4720',
-  'rebuffer4731',
-  'rebuffer4765',
-  'rebuffer4972',
-  'rebuffer4973',
-  'rebuffer5007',
-  'rebuffer5010',
-  'remap5128',
-  'remap5129',
-  'remap5166',
-  'remap5167',
-  'remap5236',
-  'remap5237',
-  'remap5257',
-  'remap5258',
-  'remap5358',
-  'remap5359',
-  'remap5360',
-  'remap5361',
-  'remap5362',
-  'remap5363',
-  'remap5364',
-  'remap5379',
-  'remap5399',
-  'remap5400',
-  'remap5426',
-  'remap5427',
-  'remap5428',
-  'remap5429',
-  'remap5430',
-  'remap5486',
-  'remap5487',
+  'rebuffer4688',
+  'rebuffer4689',
+  'rebuffer4690',
+  'rebuffer4691',
+  'rebuffer4692',
+  'rebuffer4693',
+  'rebuffer4694',
+  'rebuffer4721',
+  'rebuffer4735',
+  'rebuffer4841',
+  'rebuffer5029',
+  'rebuffer5035',
+  'rebuffer5054',
 ]

@@ -116,12 +116,6 @@ export SETUP_SLACK_MARGIN = 0.0
 # is set: at 160 um the trunk held 106 buffers for 50 sinks, 64 of them on
 # nets with one load, and the tree builder's own spacing gives 22.
 export CTS_CLUSTER_SIZE       = 8
-
-# The top was laid out for release 1.0.1's insertion delay, a mean clock
-# arrival at the registers of 1.497 ns at the slow corner after the tree
-# (0.648 ns fast), and the tree above gives 1.246 ns, so the clock port is
-# delayed to that mean.
-export CLOCK_MEAN_ARRIVAL     = 1.497
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
 
