@@ -312,7 +312,7 @@ The faults found are given in the following table.
 
 Release 1.1 lowers the partition's power at the workload (specification,
 section 8.1) and reopens the frozen RTL to do it, so its plan was reviewed
-before the work by a reviewer who had no part in it. The work added four
+before the work by a reviewer who had no part in it. The work added five
 faults of its own. Case 24 was checked again against the changed delay
 buffer: the writes are held off by the delay alone, never by the write
 pointer, so a pointer that starts at p still writes and reads the same
@@ -425,3 +425,16 @@ The cases are given in the following table.
        minute.
      - The partition's equivalence jobs in every ``make signoff`` (run
        13), and the synthesis trials of run 12.
+   * - 35
+     - The tree without a fixed repeater distance reaches the partition's
+       registers 0.25 ns sooner at the slow corner. On those views the top
+       had one late path after its tree, and the repair that followed put
+       0.34 mW of buffers on the sample buses, so the top's own logic drew
+       23.21 mW against 23.18 mW.
+     - Low
+     - None in this release. Delay cells beside the partition's clock port
+       restored the insertion delay of release 1.0.1 and brought the top's
+       own logic to 23.13 mW, but the ECO partition then missed flat setup
+       with the kit's Liberty by 0.066 ns, so they were withdrawn. The miss
+       stays listed.
+     - Runs 12 and 13; ``signoff/pending``.

@@ -63,6 +63,12 @@ t1          SRAM writes held off below a delay of   21.102    +0.235    +0.079
             a gate of their own
 t2          t1, and no fixed repeater distance in   20.782    +0.386    +0.084
             the partition's clock tree
+t3          fe51b47 (section 3) with t2's tree and  -         -         -
+            a skew bound of 0.5 ns; stopped at the
+            tree (section 7)
+t4          fe51b47 with t2's tree and the clock    20.939    +0.468    +0.104
+            port delayed to the insertion delay of
+            1.0.1; withdrawn (section 8)
 ==========  ======================================  ========  ========  ======
 
 In t1 the SRAMs fell from 5.873 to 2.274 mW, more than the plan's estimate
@@ -256,5 +262,45 @@ One trial (t3) bounded the partition tree's skew at 0.5 ns, the skew of
 release 1.0.1, so that the port registers would keep their place in the
 tree. The tree builder then made 816 buffers instead of 257, which costs
 the partition far more than the top can gain, and the trial was stopped
-after the partition's clock tree. The top's own figure of 23.21 mW stays
-listed as a miss of 0.03 mW (0.13%).
+after the partition's clock tree.
+
+8 Clock port delay, withdrawn
+=============================
+
+The cause was the partition's insertion delay more than its skew. After
+the tree (placement parasitics) the mean clock arrival at the partition's
+registers was 1.497 ns at the slow corner and 0.648 ns at the fast one in
+release 1.0.1, and 1.246 and 0.587 ns with the new tree; the clock tree
+path of the timing view fell from 0.98-1.51 ns to 0.59-1.17 ns at the slow
+corner. Trial t4 (commit f4d5268) delayed the partition's clock port with
+cells beside it, after the tree, until the mean arrival was back at
+1.497 ns:
+
+.. code-block:: text
+
+   [INFO FLW-0984] clk stage 1: mean arrival 1.246 ns, now 1.372 ns, aim 1.497 ns.
+   [INFO FLW-0984] clk stage 2: mean arrival 1.372 ns, now 1.470 ns, aim 1.497 ns.
+
+The partition then drew 20.939 mW, with setup +0.468 ns and hold
++0.104 ns, and the top laid out on its views had no late path after its
+tree, so no repair ran there. The top's own logic drew 23.125 mW, 0.053 mW
+below release 1.0.1, with setup +0.604 ns, and the block 106.88 mW. All
+four levels passed their whole sign-off (figures recorded in a run of
+their own): branch_eco 21.578 mW with setup +0.081 ns, combiner_eco
+109.44 mW.
+
+The own checks of the ECO pair then failed. Flat setup with the kit's copy
+of the standard-cell Liberty was -0.066 ns inside each ECO partition, where
+it must stay positive (+0.024 ns in release 1.0.1, +0.066 ns in run 13):
+
+.. code-block:: text
+
+   func  slow setup   -0.066  u_branch_v_diversity/u_lms.first_product[7]$_DFF_P_/Q ->
+         u_branch_v_diversity/u_lms.g_tap[0].conjugate_i[21]$_SDFF_PP0_/D  (inside u_branch_v_diversity)
+
+The path runs through the ECO's new leakage logic, which the ECO's repair
+already sets on global routes with 0.1 ns of margin beyond the layout
+margin. The delay was withdrawn, with its specification text and its ECO
+frozen table, and the flow builds the layouts of run 13 again. The top's
+own figure of 23.21 mW stays listed as a miss of 0.03 mW (0.13%) after two
+trials.
