@@ -197,7 +197,7 @@ exist at that stage.
    * - 12
      - branch, combiner
      - fe51b47
-     - Power trials t1 to t3 on routed partitions, equivalence trials of the
+     - Power trials t1 to t4 on routed partitions, equivalence trials of the
        delay buffer, then both levels and both ECO levels to sign-off
        (figures recorded)
      - branch +0.297, combiner +0.543
