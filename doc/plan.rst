@@ -191,7 +191,8 @@ specification, section 7.
 
 The sign-off modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and
 ``scan_en`` are 0 by case analysis. In ``shift``, both are 1, and ``clk`` and
-``aclk`` are 40 ns clocks of the same names. Every flop is on a scan chain.
+``aclk`` are 40 ns clocks of the same names. Every flop in use is on a scan
+chain. The spare flops of section 12 are on no chain.
 In ``shift``, ``test_mode`` passes each reset port straight past its
 synchronizer.
 
@@ -514,14 +515,20 @@ Release 1.1 lowers the partition by at least 10% and holds the top's own
 figure, which no lever of this release reaches. The targets are derived in
 the following table and stand as goals in the four sign-off configurations.
 
-================  ===========  ==========  ====================================
-Configuration     1.0.1 (mW)   Goal (mW)   Derivation
-================  ===========  ==========  ====================================
-``branch``        24.76        22.28       90% of release 1.0.1
-``branch_eco``    25.34        22.80       90% of release 1.0.1
-``combiner``      122.20       112.30      4 x 22.28 + 23.18
-``combiner_eco``  124.52       114.38      4 x 22.80 + 23.18
-================  ===========  ==========  ====================================
+=================  ===========  ==========  ====================================
+Configuration      1.0.1 (mW)   Goal (mW)   Derivation
+=================  ===========  ==========  ====================================
+``branch``         24.76        22.28       90% of release 1.0.1
+``branch_eco``     25.34        22.80       90% of release 1.0.1
+``branch_meco``    25.34        22.80       As ``branch_eco``
+``combiner``       122.20       112.30      4 x 22.28 + 23.18
+``combiner_eco``   124.52       114.38      4 x 22.80 + 23.18
+``combiner_meco``  124.52       114.38      As ``combiner_eco``
+=================  ===========  ==========  ====================================
+
+Release 1.2 keeps these goals. Its spares carry no clock and no switching
+input, and the metal-only ECO (section 12.3) holds the tap-leakage ECO's
+goals.
 
 The saving comes from work that was done and thrown away. The SRAMs are
 written only while the delay is 2 or more, the delay buffer's read sources
@@ -544,6 +551,13 @@ Each partition has four scan chains that go straight to top ports. The top
 has its own chains, seven for ``clk`` and one for ``aclk``, each inside one
 clock domain and no longer than a partition chain, so no chain needs a
 lockup latch. No chain ends on a synchronizer's first stage.
+
+Every flop in use is on a chain. Spare flops, whose names begin with
+``spare_``, are placed after the chains are stitched and stay off them: their
+clock pin and scan enable are tied low and their reset is held inactive. The
+stitch, the flow's checks of clocked pins and chains and the floorplan check
+leave them out by that prefix. A spare flop that an ECO takes into use joins
+a chain by rewiring, behind a flop of its own clock leaf.
 
 10 Sign-off set-up
 ==================
@@ -597,3 +611,87 @@ Top die                   2,748.96 x 1,372.14 um (2.003:1),
 
 The channels are 39.84 um, the largest multiple of the site width under the
 40 um limit. The partitions stand 11.34 um below the north edge.
+
+12 Spare cells and the metal-only ECO
+=====================================
+
+12.1 Spare groups
+-----------------
+
+Both levels carry spare cells in their base layers, so that a change after
+the base masks are made can be wired in metal. The spares stand in groups of
+one mix. The mix follows from the change that it must serve and from the
+cells that the design's logic uses most. A register bit with its load
+multiplexer, a range test on two bits and a gate in an enable path take a
+scan flop, a multiplexer, an XOR, an XNOR, an AOI or OAI gate and an
+inverter. NAND2, NOR2, the second inverter and the buffers cover the
+inversions and repeaters that such a change and its repair need, and the
+antenna diode mends a long new net without a new cell. The following table
+gives the mix of one group.
+
+===================  =====  ======================================================
+Cell                 Count  Use
+===================  =====  ======================================================
+``sg13g2_sdfrbpq_1``   1    Register bit, the scan flop of the flow's swap
+``sg13g2_mux2_1``      1    Load or reset multiplexer, gated enable
+``sg13g2_nand2_1``     1    AND and OR terms
+``sg13g2_nor2_1``      1    AND and OR terms
+``sg13g2_a21oi_1``     1    Merge into a read-back or next-state term
+``sg13g2_o21ai_1``     1    Merge of a range test into an enable
+``sg13g2_xor2_1``      1    Range and parity tests
+``sg13g2_xnor2_1``     1    Range and compare tests
+``sg13g2_inv_1``       1    Inversion
+``sg13g2_inv_4``       1    Inversion of a loaded net
+``sg13g2_buf_1``       1    Repeater, hold delay
+``sg13g2_buf_4``       1    Repeater of a long or loaded net
+``sg13g2_antennanp``   1    Antenna diode of a new net
+``sg13g2_tiehi``       1    Flop reset and the NAND and AOI inputs (6 pins)
+``sg13g2_tielo``       3    Every other input (21 pins, at most 8 a cell)
+===================  =====  ======================================================
+
+A group has 17 cells, 216 um2 and 57 um of row. Every input is tied, the
+flop's clock, scan input and scan enable low and its reset high, and no tie
+cell drives more than eight pins, the kit's fanout limit. Outputs are left
+open. Spare gates are dont_touch, so the repair and the tree never use or
+resize them, and every spare is locked in place after detailed placement.
+A spare flop is not dont_touch, which would stop the tree builder. A step
+that clears dont_touch sets it again on the spares.
+
+The groups are placed after global placement and the scan stitch, on a grid
+over the core, with two more groups beside each block of configuration and
+update logic. In the partition the grid pitch is 156 x 152 um, and a grid
+place that falls on an SRAM moves to its edge, which puts groups into the
+channel between the SRAMs. In the top it is 136.4 x 136 um over the strip,
+and grid places on a partition are dropped. The following table gives the
+count at each level. Spare area is about 2% of the standard-cell area, and the
+starting utilization of section 7.2 is counted without spares.
+
+==========  ======  ===========  ====================================================
+Level       Groups  Spare cells  Extra groups beside
+==========  ======  ===========  ====================================================
+Partition   29      493          ``u_config`` and the LMS update stages (2 each)
+Top         42      714          ``u_register_file`` (2)
+==========  ======  ===========  ====================================================
+
+The integration notes give each group's name, place and use.
+
+12.2 Use of the spares
+----------------------
+
+The tap-leakage ECO uses no spare and moves none. A metal-only ECO connects
+spares of the groups nearest to the logic that it changes, and its route step
+wires only the nets whose pins changed, with every other net held. It mends a
+timing, slew or antenna fault by rerouting, by a layer change or by more
+spares, never by a new or resized cell.
+
+12.3 Metal-only ECO of release 1.2
+----------------------------------
+
+The change ``CONTROL.skip_large`` (the ECO's own specification) is made on the
+tap-leakage ECO's routed partition (``branch_eco``) and gives ``branch_meco``.
+It takes one spare flop for the register bit, one multiplexer for its reset,
+an XOR, an XNOR, an inverter, an OAI gate and a multiplexer for the gated
+pairing, and an AOI gate and an inverter for the read-back, nine spares in
+all. The new flop joins a scan chain behind a flop of the control register's
+clock leaf. The top merges the new partition as ``combiner_meco`` and keeps
+its own layout.

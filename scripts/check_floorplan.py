@@ -349,22 +349,50 @@ def reaches_scan_input(design, net, flops):
     return False
 
 
+def tie_driven(design, instance, pin, kind):
+    """True if the pin's net is driven by a tie cell of the kind (tielo, tiehi) alone."""
+    net = design["connections"].get((instance, pin))
+    pins = design["nets"].get(net, [])
+    ties = [i for i, p in pins if p in ("L_LO", "L_HI")]
+    others = [i for i, p in pins if p in ("Q", "X", "Y") or i == "PIN"]
+    return (len(ties) == 1 and not others and
+            design["components"].get(ties[0], {}).get("master", "").endswith(kind))
+
+
+def split_spares(design, flops, settings):
+    """Flops in use, and faults of the spare flops, which no chain may take."""
+    prefix = settings.get("SPARE_PREFIX")
+    if not prefix:
+        raise CheckError("SPARE_PREFIX is not set")
+    spares = sorted(n for n in flops if n.startswith(prefix))
+    faults = []
+    for name in spares:
+        held = [tie_driven(design, name, pin, "tielo") for pin in ("CLK", "SCD", "SCE")]
+        held.append(tie_driven(design, name, "RESET_B", "tiehi"))
+        if not all(held):
+            faults.append("spare flop %s is not held (clock, scan input and enable low, reset high)" % name)
+    used = {n: c for n, c in flops.items() if not n.startswith(prefix)}
+    return used, spares, faults
+
+
 def check_scan(design, masters, settings, cells):
     flops = {n: c for n, c in design["components"].items() if cells.get(c["master"], {}).get("flop")}
     if not flops:
         raise CheckError("no flops found")
+    flops, spares, spare_faults = split_spares(design, flops, settings)
     plain = sorted(n for n, c in flops.items() if not cells[c["master"]]["scan"])
     loose = sorted(n for n in flops if n not in plain and (n, "SCD") not in design["connections"])
     chains = sum(1 for n, p in design["pins"].items()
                  if n.startswith("scan_in[") and reaches_scan_input(design, p["net"], flops))
-    faults = []
+    faults = spare_faults[:3]
     if plain:
         faults.append("%d plain flops: %s" % (len(plain), " ".join(plain[:5])))
     if loose:
         faults.append("%d scan inputs open: %s" % (len(loose), " ".join(loose[:5])))
     if chains != int(settings["SCAN_CHAINS"]):
         faults.append("%d chains start at scan_in" % chains)
-    return not faults, "; ".join(faults) if faults else "%d scan flops on %d chains" % (len(flops), chains)
+    return not faults, "; ".join(faults) if faults else "%d scan flops on %d chains, %d held spare flops" % (
+        len(flops), chains, len(spares))
 
 
 # ----------------------------------------------------------------------------
@@ -596,8 +624,11 @@ def partition_chain_limit(settings, masters, cells):
     if len(chains) != 1 or not min(chains):
         raise CheckError("partition scan inputs: %s" % sorted(chains))
     netlist = expand(settings, "BRANCH_NETLIST")
-    flops = sum(1 for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(netlist).read(), re.M)
-                if cells.get(master, {}).get("scan"))
+    prefix = settings.get("SPARE_PREFIX")
+    if not prefix:
+        raise CheckError("SPARE_PREFIX is not set")
+    flops = sum(1 for master, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", open(netlist).read(), re.M)
+                if cells.get(master, {}).get("scan") and not name.startswith(prefix))
     if not flops:
         raise CheckError("no scan flops in %s" % netlist)
     return int(math.ceil(flops / float(min(chains)))), min(chains)
@@ -607,8 +638,9 @@ def check_top_scan(design, masters, settings, cells):
     flops = {n: c for n, c in design["components"].items() if cells.get(c["master"], {}).get("flop")}
     if not flops:
         raise CheckError("no flops found")
+    flops, spares, spare_faults = split_spares(design, flops, settings)
     plain = sorted(n for n, c in flops.items() if not cells[c["master"]]["scan"])
-    faults = []
+    faults = spare_faults[:3]
     if plain:
         faults.append("%d plain flops: %s" % (len(plain), " ".join(plain[:5])))
 
@@ -661,8 +693,9 @@ def check_top_scan(design, masters, settings, cells):
     off = sorted(set(flops) - chained - set(plain))
     if off:
         faults.append("%d scan flops on no top chain: %s" % (len(off), " ".join(off[:5])))
-    summary = "%d scan flops, %d partition chains, top chains %s (limit %d)" % (
-        len(flops), first, " ".join("%s:%d" % (d, n) for _, (d, n) in sorted(lengths.items())), limit)
+    summary = "%d scan flops, %d partition chains, top chains %s (limit %d), %d held spare flops" % (
+        len(flops), first, " ".join("%s:%d" % (d, n) for _, (d, n) in sorted(lengths.items())), limit,
+        len(spares))
     return not faults, "; ".join(faults) if faults else summary
 
 

@@ -3,7 +3,6 @@
 except = [
   '_16382_',
   '_16391_',
-  '_16394_',
   '_16396_',
   '_16397_',
   '_16398_',
@@ -12,17 +11,16 @@ except = [
   '_16404_',
   '_16405_',
   '_16406_',
+  '_16407_',
+  '_16410_',
   '_16411_',
   '_16415_',
   '_16416_',
   '_16417_',
   '_16418_',
-  '_16419_',
   '_16420_',
   '_16421_',
-  '_16422_',
   '_16423_',
-  '_16424_',
   '_16425_',
   '_16427_',
   '_16430_',
@@ -78,10 +76,8 @@ except = [
   '_16503_',
   '_16506_',
   '_16551_',
-  '_16592_',
   '_16597_',
   '_16599_',
-  '_16600_',
   '_16719_',
   '_16720_',
   '_16725_',
@@ -102,6 +98,7 @@ except = [
   '_16744_',
   '_16745_',
   '_16958_',
+  '_16999_',
   '_17064_',
   '_17066_',
   '_17067_',
@@ -113,8 +110,6 @@ except = [
   '_17077_',
   '_17079_',
   '_17080_',
-  '_17081_',
-  '_17082_',
   '_17083_',
   '_17084_',
   '_17085_',
@@ -128,6 +123,7 @@ except = [
   '_17094_',
   '_17096_',
   '_17097_',
+  '_17099_',
   '_17104_',
   '_17107_',
   '_17108_',
@@ -335,8 +331,6 @@ except = [
   '_18597_',
   '_18598_',
   '_18599_',
-  '_18600_',
-  '_18601_',
   '_18602_',
   '_18603_',
   '_18604_',
@@ -378,7 +372,6 @@ except = [
   '_18643_',
   '_18644_',
   '_18645_',
-  '_18646_',
   '_18647_',
   '_18648_',
   '_18649_',
@@ -592,7 +585,6 @@ except = [
   '_19733_',
   '_19734_',
   '_19735_',
-  '_19736_',
   '_19738_',
   '_19739_',
   '_19740_',
@@ -645,7 +637,6 @@ except = [
   '_19790_',
   '_19791_',
   '_19792_',
-  '_19793_',
   '_19794_',
   '_19795_',
   '_19796_',
@@ -776,7 +767,6 @@ except = [
   '_20783_',
   '_20784_',
   '_20785_',
-  '_20786_',
   '_20787_',
   '_20788_',
   '_20789_',
@@ -1082,7 +1072,6 @@ except = [
   '_21104_',
   '_21105_',
   '_21106_',
-  '_21107_',
   '_21108_',
   '_21109_',
   '_21110_',
@@ -1306,14 +1295,11 @@ except = [
   '_21479_',
   '_21480_',
   '_21481_',
-  '_21482_',
   '_21483_',
-  '_21484_',
   '_21485_',
   '_21486_',
   '_21487_',
   '_21488_',
-  '_21489_',
   '_21490_',
   '_21491_',
   '_21492_',
@@ -1438,7 +1424,6 @@ except = [
   '_21614_',
   '_21615_',
   '_21616_',
-  '_21617_',
   '_21618_',
   '_21619_',
   '_21620_',
@@ -1459,9 +1444,6 @@ except = [
   '_21638_',
   '_21639_',
   '_21640_',
-  '_21641_',
-  '_21642_',
-  '_21643_',
   '_21644_',
   '_21645_',
   '_21646_',
@@ -1726,8 +1708,6 @@ except = [
   '_21907_',
   '_21908_',
   '_21909_',
-  '_21910_',
-  '_21911_',
   '_21912_',
   '_21913_',
   '_21914_',
@@ -1780,6 +1760,7 @@ except = [
   '_21962_',
   '_21963_',
   '_21964_',
+  '_21965_',
   '_21966_',
   '_21967_',
   '_21968_',
@@ -1792,7 +1773,6 @@ except = [
   '_21975_',
   '_21977_',
   '_21978_',
-  '_21979_',
   '_21980_',
   '_21981_',
   '_21982_',
@@ -1896,10 +1876,10 @@ except = [
   'fanout4515',
   'fanout4570',
   'fanout4593',
-  'fanout4607',
+  'fanout4608',
   'fanout4647',
-  'fanout5912',
-  'fanout5948',
+  'fanout6093',
+  'fanout6099',
   'rebuffer1826',
   'rebuffer1827',
   'rebuffer1828',
@@ -1928,22 +1908,28 @@ except = [
   'rebuffer1859',
   'rebuffer1860',
   'rebuffer1861',
+  'rebuffer1862',
   'rebuffer1864',
-  'rebuffer1866',
   'rebuffer1867',
   'rebuffer1868',
   'rebuffer1869',
   'rebuffer1870',
   'rebuffer1871',
+  'rebuffer1872',
   'rebuffer1873',
+  'rebuffer1874',
   'rebuffer1875',
   'rebuffer1876',
   'rebuffer1877',
+  'rebuffer1878',
+  'rebuffer1879',
   'rebuffer1880',
+  'rebuffer1881',
   'rebuffer1882',
   'rebuffer2209',
   'rebuffer2300',
   'rebuffer2301',
+  'rebuffer2319',
   'rebuffer2341',
   'rebuffer2342',
   'rebuffer2503',
@@ -1951,14 +1937,12 @@ except = [
   'rebuffer2505',
   'rebuffer2506',
   'rebuffer2507',
-  'rebuffer2634',
   'rebuffer2635',
   'rebuffer2636',
-  'rebuffer2637',
-  'rebuffer2641',
+  'rebuffer2639',
   'rebuffer2642',
   'rebuffer3218',
-  'rebuffer3221',
+  'rebuffer3219',
   'rebuffer3223',
   'rebuffer3224',
   'rebuffer3225',
@@ -1966,23 +1950,23 @@ except = [
   'rebuffer3227',
   'rebuffer3228',
   'rebuffer3229',
+  'rebuffer3230',
   'rebuffer3231',
   'rebuffer3232',
   'rebuffer3233',
   'rebuffer3234',
   'rebuffer3235',
   'rebuffer3236',
+  'rebuffer3237',
   'rebuffer3238',
   'rebuffer3277',
   'rebuffer3278',
-  'rebuffer3282',
   'rebuffer3283',
   'rebuffer3543',
   'rebuffer3618',
   'rebuffer3640',
   'rebuffer3645',
   'rebuffer3648',
-  'rebuffer3651',
   'rebuffer3783',
   'rebuffer3836',
   'rebuffer3951',
@@ -1990,17 +1974,47 @@ except = [
   'rebuffer4239',
   'rebuffer4240',
   'rebuffer4291',
-  'rebuffer4688',
-  'rebuffer4689',
-  'rebuffer4690',
-  'rebuffer4691',
-  'rebuffer4692',
-  'rebuffer4693',
-  'rebuffer4694',
-  'rebuffer4721',
-  'rebuffer4735',
-  'rebuffer4841',
+  'rebuffer4664',
+  'rebuffer4714',
+  'rebuffer4737',
+  'rebuffer4738',
+  'rebuffer4739',
+  'rebuffer4740',
+  'rebuffer4741',
+  'rebuffer4742',
+  'rebuffer4743',
+  'rebuffer4744',
+  'rebuffer4826',
+  'rebuffer4869',
+  'rebuffer4976',
+  'rebuffer5004',
+  'rebuffer5012',
   'rebuffer5029',
-  'rebuffer5035',
-  'rebuffer5054',
+  'remap5082',
+  'remap5083',
+  'remap5084',
+  'remap5085',
+  'remap5099',
+  'remap5100',
+  'remap5131',
+  'remap5132',
+  'remap5133',
+  'remap5184',
+  'remap5185',
+  'remap5331',
+  'remap5332',
+  'remap5333',
+  'remap5334',
+  'remap5366',
+  'remap5367',
+  'remap5383',
+  'remap5394',
+  'remap5395',
+  'remap5396',
+  'remap5397',
+  'remap5398',
+  'remap5469',
+  'remap5470',
+  'remap5471',
+  'remap5472',
 ]

@@ -94,6 +94,19 @@ export SCAN_CHAINS                   = 4
 export POST_GLOBAL_PLACE_TCL         = $(HOOKS)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Groups on a grid over the standard-cell area, and more beside the
+# configuration and update logic, placed after the scan stitch
+export SPARE_PREFIX         = spare_
+export SPARE_PITCH          = 156 152
+export SPARE_HOTSPOTS       = u_config.* u_lms.update_stage*
+export SPARE_HOTSPOT_GROUPS = 2
+export SPARE_ON_MACRO       = move
+export SPARE_TIE_FANOUT     = 8
+export SPARE_MAP            = $(EXPORT_DIR)/place/spares.txt
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.60

@@ -105,6 +105,20 @@ export SCAN_CLK_CHAINS  = 7
 export SCAN_ACLK_CHAINS = 1
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Groups on a grid over the standard-cell area, and more beside the
+# register file, placed after the scan stitch. Grid places on a partition
+# are dropped.
+export SPARE_PREFIX         = spare_
+export SPARE_PITCH          = 136.4 136
+export SPARE_HOTSPOTS       = u_register_file.*
+export SPARE_HOTSPOT_GROUPS = 2
+export SPARE_ON_MACRO       = drop
+export SPARE_TIE_FANOUT     = 8
+export SPARE_MAP            = $(EXPORT_DIR)/place/spares.txt
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Sign-off's extraction reads the input ports' hold about 20 ps tighter

@@ -78,7 +78,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # A top chain may be no longer than a partition chain.
-set branch_flops [exec grep -c {sg13g2_sdfrbpq} $::env(BRANCH_NETLIST)]
+set branch_flops [exec grep {sg13g2_sdfrbpq} $::env(BRANCH_NETLIST) | grep -vc $::env(SPARE_PREFIX)]
 set chain_limit [expr { int(ceil($branch_flops / 4.0)) }]
 
 set chain $::env(SCAN_FIRST_CHAIN)
@@ -99,3 +99,7 @@ utl::info FLW 973 "Top chains end at chain [expr { $chain - 1 }]; partition chai
 
 # The port buffers of the chains join the supply nets.
 global_connect
+
+# Spares after the chains, so that no chain takes them
+source $::env(PROJECT_DIR)/flow/common/spares.tcl
+place_spares

@@ -28,14 +28,29 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # Unconstrained endpoints
+# Spare flops have their clock pin tied low, so they alone may stand in the
+# list of unclocked registers.
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]
+set heading ""
+set spares 0
 foreach line [split $setup_log "\n"] {
-  if { [regexp {There (are|is) ([0-9]+) (unconstrained endpoint|unclocked register|input port|output port)} $line] } {
-    fault "timing: [string trim $line]"
+  if { [regexp {There (are|is) ([0-9]+) (unconstrained endpoint|unclocked register|input port|output port)} $line \
+          -> verb count kind] } {
+    set heading $line
+    if { $kind ne "unclocked register" } {
+      fault "timing: [string trim $line]"
+    }
+  } elseif { [string match "*unclocked register*" $heading] && [regexp {^  (\S+)$} $line -> pin] } {
+    if { [string match "$::env(SPARE_PREFIX)*" $pin] } {
+      incr spares
+    } else {
+      fault "timing: unclocked register pin $pin"
+    }
   }
 }
+puts "GATE NOTE $spares spare flop clock pins tied low"
 
 # Macros
 set block [ord::get_db_block]

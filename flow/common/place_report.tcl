@@ -2,7 +2,10 @@
 # place_report.tcl
 # Slow-corner timing of the placed design
 # ----------------------------------------------------------------------------
+source $::env(PROJECT_DIR)/flow/common/spares.tcl
 source $::env(PROJECT_DIR)/flow/common/export.tcl
+
+lock_spares
 
 export_stage place placed
 estimate_parasitics -placement

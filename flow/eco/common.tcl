@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] ../common/scan.tcl]
 source [file join [file dirname [info script]] ../common/timing_report.tcl]
+source [file join [file dirname [info script]] ../common/spares.tcl]
 
 set ::eco_dir $::env(ECO_DIR)
 set ::eco_flow [file dirname [info script]]
@@ -256,6 +257,70 @@ proc sweep { nets } {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Scan inputs of the flops and scan outputs reached from a net, through
+# buffers, delay cells and pairs of inverters, which repair puts on a Q
+# net that also feeds logic
+proc scan_loads { net } {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    if { [dict exists $seen [$current getId]] } {
+      continue
+    }
+    dict set seen [$current getId] 1
+    foreach port [$current getBTerms] {
+      if { !$inverted && [string match "scan_out\\\[*" [$port getName]] } {
+        lappend found $port
+      }
+    }
+    foreach iterm [loads $current] {
+      set inst [$iterm getInst]
+      if { [is_scan_flop $inst] && [[$iterm getMTerm] getName] == "SCD" } {
+        if { !$inverted } {
+          lappend found $iterm
+        }
+      } elseif { [is_repeater $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+        lappend queue [list [output_net $inst] $inverted]
+      } elseif { [is_inverter $inst] } {
+        lappend queue [list [output_net $inst] [expr { !$inverted }]]
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_chains { count } {
+  set block [ord::get_db_block]
+  set chains {}
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while 1 {
+      set found [scan_loads $net]
+      if { [llength $found] != 1 } {
+        utl::error FLW 983 "Scan chain $chain forks or breaks after [llength $flops] flops."
+      }
+      set next [lindex $found 0]
+      if { [string match *dbBTerm $next] } {
+        break
+      }
+      if { [lsearch -exact $flops [$next getInst]] >= 0 } {
+        utl::error FLW 987 "Scan chain $chain runs in a loop."
+      }
+      lappend flops [$next getInst]
+      set net [[[$next getInst] findITerm Q] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
 # Start snapshot
 # ----------------------------------------------------------------------------
 # The start layout is kept as text: each cell with its master and place,
@@ -427,6 +492,7 @@ proc hold_unchanged { hold } {
     foreach inst $::held_cells {
       $inst setPlacementStatus PLACED
     }
+    protect_spares
   }
 }
 
