@@ -13,7 +13,7 @@ ECO_NETLIST       ?= $(ECO_OUT)/synth/$(DESIGN).v
 
 ECO_DIR     = $(abspath $(ECO_OUT))
 ECO_FLOW    = flow/eco
-ECO_COMMON  = tools/eco_repair.tcl $(ECO_FLOW)/common.tcl $(ECO_FLOW)/settings.mk $(COMMON)/scan.tcl \
+ECO_COMMON  = tools/eco_repair.tcl $(ECO_FLOW)/common.tcl $(ECO_FLOW)/settings.mk $(COMMON)/scan.tcl $(COMMON)/spares.tcl \
               $(COMMON)/timing_report.tcl $(DESIGN_CONFIG)
 ECO_RUN     = ECO_DIR=$(ECO_DIR) EXPORT_DIR=$(ECO_DIR) ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl) \
               $(LAYOUT) -exit

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # handoff.mk
-# Hand-off views of both levels, before and after the ECO
+# Hand-off views of both levels, before and after the ECOs
 # ----------------------------------------------------------------------------
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 
 HANDOFF_OUT     ?= build/handoff
 HANDOFF_THREADS ?= $(or $(THREADS),4)
-HANDOFF_LEVELS  ?= branch combiner branch_eco combiner_eco
+HANDOFF_LEVELS  ?= branch combiner branch_eco combiner_eco branch_meco combiner_meco
 HANDOFF_CORNERS  = slow typ fast
 HANDOFF_MODES    = func shift
 
@@ -25,10 +25,13 @@ HANDOFF_BUILD_branch       ?= build/branch
 HANDOFF_BUILD_combiner     ?= build/combiner
 HANDOFF_BUILD_branch_eco   ?= build/branch_eco
 HANDOFF_BUILD_combiner_eco ?= build/combiner_eco
+HANDOFF_BUILD_branch_meco   ?= build/branch_meco
+HANDOFF_BUILD_combiner_meco ?= build/combiner_meco
 
 # Partition level below each top level
 HANDOFF_PARTITION_combiner     ?= branch
 HANDOFF_PARTITION_combiner_eco ?= branch_eco
+HANDOFF_PARTITION_combiner_meco ?= branch_meco
 
 HANDOFF_TOP = combiner
 
