@@ -28,12 +28,24 @@ ECO_PATCH   = eco/tap_leakage.patch
 ECO_SOURCE  = build/eco/source
 ECO_FOLDERS = rtl doc model tests tb
 
-.PHONY: eco-source
+.PHONY: eco-source meco-source
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	tar -c --exclude __pycache__ $(ECO_FOLDERS) | tar -x -C $(ECO_SOURCE)
 	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+
+# The metal-only ECO's change (CONTROL.skip_large) is a second patch, applied
+# on top of the tap-leakage ECO's.
+MECO_PATCH  = eco/skip_large.patch
+MECO_SOURCE = build/meco/source
+
+meco-source:
+	rm -rf $(MECO_SOURCE)
+	mkdir -p $(MECO_SOURCE)
+	tar -c --exclude __pycache__ $(ECO_FOLDERS) | tar -x -C $(MECO_SOURCE)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(MECO_SOURCE) < $(ECO_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(MECO_SOURCE) < $(MECO_PATCH)
 
 # ----------------------------------------------------------------------------
 # ECO layouts
@@ -54,6 +66,20 @@ eco-build: eco-source
 	$(MAKE) DESIGN=branch THREADS=4 ECO_START=build/branch/final/final.odb \
 	  ECO_NETLIST=$(ECO_BUILD)/synth/branch.v ECO_OUT=$(ECO_BUILD) eco eco-views
 	$(MAKE) DESIGN=combiner THREADS=4 BRANCH_BUILD=$(CURDIR)/$(ECO_BUILD) eco-top
+
+# The metal-only ECO synthesizes the RTL with both patches for its sign-off
+# and equivalence, and maps the change onto spare cells of the tap-leakage
+# ECO's routed partition by a script. The top takes its views and stream.
+MECO_RTL   = $(CURDIR)/$(MECO_SOURCE)/rtl
+MECO_BUILD = build/branch_meco
+MECO_SYNTH = DESIGN=branch THREADS=4 BUILD=$(MECO_BUILD) \
+             VERILOG_FILES="$(MECO_RTL)/coshocton_pkg.sv $(MECO_RTL)/branch.sv" RTL_LIBRARY_DIR=$(MECO_RTL)
+
+.PHONY: meco-build
+meco-build: meco-source
+	$(MAKE) $(MECO_SYNTH) synth
+	$(MAKE) DESIGN=branch THREADS=4 MECO_OUT=$(MECO_BUILD) meco meco-views
+	$(MAKE) DESIGN=combiner THREADS=4 BRANCH_BUILD=$(CURDIR)/$(MECO_BUILD) ECO_TOP_OUT=build/combiner_meco eco-top
 
 # The ECO's routed netlist against the patched RTL, in two steps: the ECO's
 # synthesis netlist against the routed one, gate to gate, and the patched
@@ -83,7 +109,8 @@ handoff:
 # ----------------------------------------------------------------------------
 # These goals include no level's settings, so the settings that one level
 # exports never reach the make call of the other.
-PROJECT_GOALS  = ci signoff own-checks own-checks-eco eco-source eco-build eco-equivalence handoff
+PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco eco-source meco-source eco-build \
+                 meco-build eco-equivalence handoff
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
 
@@ -103,6 +130,9 @@ ci:
 	$(MAKE) eco-source
 	signoff run signoff/combiner_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/combiner_eco
 	signoff run signoff/branch_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/branch_eco
+	$(MAKE) meco-source
+	signoff run signoff/combiner_meco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/combiner_meco
+	signoff run signoff/branch_meco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/branch_meco
 
 # Every level from a clean checkout to GDS, before and after the ECO, each
 # with its whole sign-off run at the release bars, then the project's own
@@ -118,6 +148,10 @@ signoff:
 	signoff run signoff/branch_eco.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/combiner_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-eco
+	$(MAKE) meco-build
+	signoff run signoff/branch_meco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/combiner_meco.toml $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks-meco
 	$(MAKE) handoff
 	$(MAKE) eco-equivalence
 
@@ -146,9 +180,11 @@ define own_checks
 	  FLAT_CELL_LIBERTY_DIR=$(KIT_CELL_LIBERTY_DIR)
 endef
 
-# The ECO's chains are stitched by the ECO's placement step, whose log gives
-# their lengths. The top's own chains come from its unchanged layout.
-SCAN_REPORTS_eco = SCAN_BRANCH_REPORT=build/branch_eco/2_place.log
+# The ECO's chains are stitched by the ECO's placement step, and the
+# metal-only ECO's by its edit, whose logs give their lengths. The top's own
+# chains come from its unchanged layout.
+SCAN_REPORTS_eco  = SCAN_BRANCH_REPORT=build/branch_eco/2_place.log
+SCAN_REPORTS_meco = SCAN_BRANCH_REPORT=build/branch_meco/1_edit.log
 
 own-checks:
 	$(MAKE) -f tools/sim.mk sim-four-state
@@ -158,6 +194,15 @@ own-checks:
 own-checks-eco:
 	$(MAKE) -f tools/sim.mk sim-four-state SIM_DESIGN=designs/combiner_eco.json SIM_OUT=build/sim_eco
 	$(call own_checks,branch_eco,combiner_eco,_eco)
+
+# The metal-only ECO adds its gate-to-gate equivalence and the layer-by-layer
+# comparison of its stream with the tap-leakage ECO's.
+own-checks-meco:
+	$(MAKE) -f tools/sim.mk sim-four-state SIM_DESIGN=designs/combiner_meco.json SIM_OUT=build/sim_meco
+	$(call own_checks,branch_meco,combiner_meco,_meco)
+	$(MAKE) DESIGN=branch MECO_OUT=$(MECO_BUILD) meco-equivalence-layout
+	$(PYTHON) scripts/gds_compare.py build/branch_eco/final/final.gds $(MECO_BUILD)/final/final.gds \
+	  --lyp $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --report $(MECO_BUILD)/gds_compare.txt
 
 else
 
@@ -207,7 +252,7 @@ $(eval $(call stamp_rule,floorplan,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(PR
   $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) \
   $(PDN_TCL) $(POST_PDN_TCL)))
 $(eval $(call stamp_rule,place,$(DESIGN_CONFIG) $(HELPERS) $(PRE_IO_PLACEMENT_TCL) \
-  $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)))
+  $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(COMMON)/spares.tcl))
 $(eval $(call stamp_rule,cts,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL)))
 $(eval $(call stamp_rule,grt,$(DESIGN_CONFIG) $(HELPERS) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
 $(eval $(call stamp_rule,route,$(DESIGN_CONFIG) $(HELPERS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)))
@@ -278,6 +323,7 @@ include tools/top.mk
 include tools/eco_top.mk
 ifeq ($(DESIGN),branch)
 include tools/eco.mk
+include tools/meco.mk
 endif
 
 endif

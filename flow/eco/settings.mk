@@ -42,3 +42,10 @@ export ECO_CLOCK_INVERTER = sg13g2_inv_2
 
 # Most flops by which a chain may outgrow the shortest
 export ECO_SCAN_SPREAD    = 4
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+# Spares that the edit leaves alone, beside those that the route step sets
+# aside
+export MECO_AVOID =
