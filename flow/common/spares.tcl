@@ -196,6 +196,7 @@ proc place_spares {} {
   set group 0
   set cells 0
   set spare_area 0.0
+  file mkdir [file dirname $::env(SPARE_MAP)]
   set map [open $::env(SPARE_MAP) w]
   puts $map [format "%-14s %-8s %10s %10s" Group Kind X_um Y_um]
   # A grid group moved off a macro is dropped where it lands within half a
