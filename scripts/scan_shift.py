@@ -561,6 +561,8 @@ def main():
     parser.add_argument("--partition", help="partition netlist under the top "
                         "(default: newest with chains), or 'rtl'")
     parser.add_argument("--partition-report", help="layout log of the partition chains")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of spare flops, which may stand on no chain")
     try:
         args = parser.parse_args()
     except SystemExit as stop:
@@ -655,7 +657,11 @@ def main():
     flops = [index for index, (cell, _, _) in enumerate(design.instances)
              if cells.get(cell, {}).get("flop")]
     loose = [design.instances[index][1] for index in flops if index not in on_chain]
-    say(f"{len(flops)} flops in the netlist, {len(on_chain)} on the chains checked")
+    spares = [name for name in loose
+              if re.split(r"[./]", name.lstrip("\\"))[-1].lstrip("\\").startswith(args.spare_prefix)]
+    loose = [name for name in loose if name not in spares]
+    say(f"{len(flops)} flops in the netlist, {len(on_chain)} on the chains checked, "
+        f"{len(spares)} spare flops on none")
     if loose:
         failures.append(f"{len(loose)} flop{'s' if len(loose) > 1 else ''} on no chain, "
                         f"such as {', '.join(loose[:3])}")
