@@ -77,7 +77,14 @@ foreach clock { clk aclk } {
 }
 
 # Setup and hold at both corners
+# The top's own paths keep far more setup slack than its port budgets need,
+# so cells off the critical paths are sized down again for power. Sized
+# down, one register's output went 12% over its capacitance limit at the
+# slow corner once routed, so the design rules are repaired again with a
+# margin that covers the slow corner's capacitance scale.
 repair_timing_helper
+repair_timing -recover_power 100
+repair_design -cap_margin 20 -slew_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
