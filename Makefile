@@ -60,7 +60,7 @@ ECO_BUILD = build/branch_eco
 ECO_SYNTH = DESIGN=branch THREADS=4 BUILD=$(ECO_BUILD) \
             VERILOG_FILES="$(ECO_RTL)/coshocton_pkg.sv $(ECO_RTL)/branch.sv" RTL_LIBRARY_DIR=$(ECO_RTL)
 
-.PHONY: eco-build eco-equivalence
+.PHONY: eco-build eco-equivalence meco-equivalence
 eco-build: eco-source
 	$(MAKE) $(ECO_SYNTH) synth
 	$(MAKE) DESIGN=branch THREADS=4 ECO_START=build/branch/final/final.odb \
@@ -95,6 +95,15 @@ eco-equivalence:
 	$(MAKE) $(ECO_SYNTH) EQUIVALENCE_HINTS="$(ECO_EQUIVALENCE_HINTS)" EQUIVALENCE_BUDGET=1200 \
 	  equivalence_synth
 
+# The metal-only ECO's chain: its routed netlist against the synthesis of
+# the RTL with both patches (gate to gate, in own-checks-meco), and that RTL
+# against the synthesis netlist, as for the tap-leakage ECO.
+meco-equivalence:
+	$(MAKE) DESIGN=branch THREADS=4 MECO_OUT=$(MECO_BUILD) meco-equivalence-layout
+	$(MAKE) DESIGN=branch THREADS=4 equivalence_synth
+	$(MAKE) $(MECO_SYNTH) EQUIVALENCE_HINTS="$(ECO_EQUIVALENCE_HINTS)" EQUIVALENCE_BUDGET=1200 \
+	  equivalence_synth
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
@@ -110,7 +119,7 @@ handoff:
 # These goals include no level's settings, so the settings that one level
 # exports never reach the make call of the other.
 PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco eco-source meco-source eco-build \
-                 meco-build eco-equivalence handoff
+                 meco-build eco-equivalence meco-equivalence handoff spare-map
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
 
@@ -154,6 +163,21 @@ signoff:
 	$(MAKE) own-checks-meco
 	$(MAKE) handoff
 	$(MAKE) eco-equivalence
+	$(MAKE) meco-equivalence
+
+# Spare map of the integration notes, from the final layouts of the
+# metal-only ECO's partition and of the top
+SPARE_MAP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+                 build/branch/views/branch.lef
+
+spare-map:
+	$(PYTHON) scripts/spare_map.py $(MECO_BUILD)/final/final.def $(addprefix --lef ,$(SPARE_MAP_LEFS)) \
+	  --title "The partition's groups, after the metal-only ECO, are given in the following table." \
+	  --rst build/spare_map_branch.rst
+	$(PYTHON) scripts/spare_map.py build/combiner/final/final.def $(addprefix --lef ,$(SPARE_MAP_LEFS)) \
+	  --title "The top's groups are given in the following table." --rst build/spare_map_combiner.rst
+	cat build/spare_map_branch.rst build/spare_map_combiner.rst > doc/spare_map.rst
 
 # Flat timing runs with both copies of the standard-cell Liberty: the
 # platform's, which layout and sign-off read, and the kit's own, which an
@@ -282,6 +306,18 @@ $(VIEW_SDC): $(call stamp,views)
 %.png: %.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
 	  $(OPENROAD) -no_init -exit $(COMMON)/picture.tcl
+
+# Spare groups of a final layout, those that an edit log names as used in
+# another colour
+SPARE_PICTURE_DEF   ?= $(FINAL)/final.def
+SPARE_PICTURE_EDITS ?=
+SPARE_PICTURE       ?= $(FINAL)/spares.png
+
+.PHONY: spares-picture
+spares-picture:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SPARE_PICTURE_DEF) IMAGE_FILE=$(SPARE_PICTURE) IMAGE_WIDTH=400 \
+	  LEF_FILES="$(LEF_FILES)" SPARES_IN_USE="$(if $(SPARE_PICTURE_EDITS),$$(awk '$$1 == "use" { print $$2 }' $(SPARE_PICTURE_EDITS)))" \
+	  $(OPENROAD) -gui -no_init $(COMMON)/spares_picture.tcl
 
 # The picture in the README, from the stream
 $(FINAL)/layout.png: $(FINAL)/final.gds $(COMMON)/gds_picture.py
