@@ -11,7 +11,7 @@ Design Review
 =======
 
 The plan was reviewed against the requirements before design work, by
-reviewers with no part in it, who worked concrete cases through it. A second
+reading, and concrete cases were worked through it. A second
 reading of the plan added three cases on resets. Every case below held for
 the plan as it then stood and was fixed in the specification. The last column
 names the test or run that covers it. Each was run on the design as it
@@ -312,7 +312,7 @@ The faults found are given in the following table.
 
 Release 1.1 lowers the partition's power at the workload (specification,
 section 8.1) and reopens the frozen RTL to do it, so its plan was reviewed
-before the work by a reviewer who had no part in it. The work added five
+before the work, by reading. The work added five
 faults of its own. Case 24 was checked again against the changed delay
 buffer: the writes are held off by the delay alone, never by the write
 pointer, so a pointer that starts at p still writes and reads the same
@@ -438,3 +438,118 @@ The cases are given in the following table.
        with the kit's Liberty by 0.066 ns, so they were withdrawn. The miss
        stays listed.
      - Runs 12 and 13; ``signoff/pending``.
+
+7 Release 1.2 review
+====================
+
+Release 1.2 adds spare cells to the base of both levels and makes the
+change ``CONTROL.skip_large`` as a metal-only ECO of the partition
+(specification, section 12). Its plan was reviewed before the work, by
+reading, in one round. The cases are given in the following table, and the
+work added the three after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - One tie-high and one tie-low cell a group would tie about 26 spare
+       inputs, 13 or more to a net, above the kit's fanout limit of 8,
+       which sign-off's electrical check applies and which dont_touch keeps
+       the repair from mending.
+     - Serious
+     - Each group has one tie-high cell for 6 pins and three tie-low
+       cells for 21, at most 8 a cell.
+     - Sign-off's electrical check at all six configurations (runs 14 and
+       15). The largest spare tie fanout is 8 at both levels, before and
+       after the metal-only ECO (``scripts/spare_map.py``).
+   * - M2
+     - A dont_touch spare flop stops the tree builder. Spares placed before
+       the stitch join chains with their clock tied low and break the
+       flush, and spares placed after it are scan flops on no chain, which
+       the flow's scan and clocked-pin checks report.
+     - Serious
+     - Spares are placed after the stitch under the prefix ``spare_``.
+       Spare flops are locked in place, not dont_touch. The stitch, the
+       placement gate, the floorplan check and the tap-leakage ECO's chain
+       count exempt the prefix, and the floorplan check fails a spare flop
+       whose clock, scan input, scan enable or reset is not held. The
+       tap-leakage ECO sets dont_touch on spares again after its repair.
+     - The flows through the tree at both levels and the tap-leakage ECO
+       in CI and ``make signoff``; the scan flush of all three pairs; the
+       equivalence jobs, which let the unloaded spare flops off and say
+       so. The placement gate and the floorplan check were seen to fail on
+       a spare prefix that matches nothing and on a spare flop with an
+       open clock pin.
+   * - M3
+     - The tap-leakage ECO's route step runs detailed routing over the
+       whole database, repairs antennas with new diodes and places fill
+       again, so held wiring would move and a new fault would have no
+       remedy. Its frozen-table step also writes the tap-leakage ECO's
+       table, whose except list would waive any base change.
+     - Serious
+     - The metal-only ECO has an edit step and a route step of its own.
+       The route step holds every unchanged net as fixed wiring and routes
+       only the changed nets, and a new net that breaks the antenna rule
+       takes a spare diode. ``branch_meco`` has its own frozen table with
+       no except list.
+     - Sign-off's ``[frozen]`` check of ``branch_meco``; the record's
+       count of nets routed anew and held nets moved (none); the
+       layer-by-layer GDS comparison, which shows no change below Metal1;
+       flat timing with both Liberty copies after the ECO (run 15).
+   * - M4
+     - The ``registers`` case writes 0xFFFFFFFF to ``CONTROL`` and expects
+       0xFF3, so it fails once bit 12 reads back, and the new case as a run
+       of its own would be a thirteenth, which sign-off refuses.
+     - Serious
+     - The patch regenerates ``registers`` at both levels, and the new case
+       runs after the leakage case in the ``leakage`` run of both
+       testbenches. The locked cases stay as they are.
+     - Sign-off's bench at ``branch_meco`` and ``combiner_meco``;
+       ``signoff lock``.
+   * - M5
+     - The error port register holds the error in cycles 14 and 15, and the
+       adapt enables are read in cycle 16. A model that reads
+       ``skip_large`` in cycle 16 needs the flag carried two more cycles,
+       and a netlist that gates the pairing in cycle 14 disagrees with it
+       on a ``CONTROL`` write in cycle 15.
+     - Serious
+     - The bit is read in cycle 14 with the error and clears the pairing.
+       The model follows, and the new case writes ``CONTROL`` in each cycle
+       from 12 to 16 of a large-error symbol.
+     - The new case at ``branch_meco`` and ``combiner_meco``; sign-off's
+       mutant checks there; eight hand-made mutants (the bit ignored, read
+       in cycle 15 or 16, one part only, wrong bounds), each of which fails
+       the new case.
+   * - M6
+     - Spare groups whose grid place fell on an SRAM were dropped, which
+       left the logic in the channel between the SRAMs 233 um from the
+       nearest group.
+     - Moderate
+     - A grid place on an SRAM moves to its edge, and one that lands within
+       half a pitch of a placed group is dropped. Three groups now stand in
+       the channel, and every cell is within 111 um of a group.
+     - ``scripts/spare_map.py`` on the final layouts (runs 14 and 15).
+   * - M7
+     - Held under dont_touch alone, two unchanged nets (a clock leaf and a
+       signal) were moved by the router to make way for the new ones.
+     - Serious
+     - The held nets are fixed wiring during the route step. The router
+       then finds no way into some spare pins past the held wiring, so
+       such a spare is set aside and the edit is made again without it.
+     - The route step's record of held nets moved (none) and of spares set
+       aside (run 15).
+   * - M8
+     - The output pins of three spare multiplexers and one spare inverter
+       that the edit took were covered by the base's wiring, so a later
+       change may find a group's multiplexer unusable.
+     - Low
+     - None in this release. The edit takes the next nearest spare, at the
+       cost of longer new nets.
+     - Run 14; listed in README section 4.
+

@@ -48,15 +48,20 @@ wait of its own.
 ``test_mode`` and ``scan_en`` are 0 in function. In scan shift both are 1 and
 ``test_mode`` passes each reset port past its synchronizer. The block has 24
 scan chains, ``scan_in[23:0]`` to ``scan_out[23:0]``, each inside one clock
-domain, so no lockup latch is needed between them.
+domain, so no lockup latch is needed between them. Every flop in use is on a
+chain. The spare flops (section 6) are on none, with their clock and scan
+enable tied low, so a pattern tool must leave out the cells whose names begin
+with ``spare_``. After the metal-only ECO, one spare flop is in use and lies
+on partition chain 3.
 
 5 Hand-off views
 ================
 
-``make handoff`` builds the views of both levels, before and after the ECO,
+``make handoff`` builds the views of both levels, before and after each ECO,
 from the finished layouts, into ``build/handoff/LEVEL``, where LEVEL is
-``branch``, ``combiner``, ``branch_eco`` or ``combiner_eco``. Each folder holds
-a manifest with the checksum of every file. The views are listed in the
+``branch``, ``combiner``, ``branch_eco``, ``combiner_eco``, ``branch_meco`` or
+``combiner_meco``. Each folder holds a manifest with the checksum of every
+file. The spare map of section 6.3 is the hand-off view of the spare cells. The views are listed in the
 following table, for a design D (``branch`` or ``combiner``).
 
 ==================  ===========================  ======================================
@@ -91,16 +96,76 @@ states it for each port, with the mean clock arrival at the partition's
 registers that it assumes at each corner. The SRAM's timing comes from the
 kit's Liberty views of the macro, which are taken as given.
 
-6 The ECO
-=========
+6 ECOs and spare cells
+======================
+
+6.1 Tap-leakage ECO
+-------------------
 
 The late change adds leakage to the conjugate taps of each partition, set
 by a new register ``LEAK`` in word 3 of each partition window (field
 ``leak_shift``, 0 to 15, 0 off, reset by ``rst_n`` only). It is an ECO on the
 routed partition: outline, pins and SRAM placement are unchanged, and the
 top's own layout is the signed-off one with the ECO partition's views and
-stream. The ECO's specification is the patch in ``eco/``, and its record is
-in ``runs/``.
+stream. It places new cells and uses no spare. The ECO's specification is the
+patch in ``eco/``, and its record is in ``runs/``.
+
+6.2 Metal-only ECO
+------------------
+
+The change ``CONTROL.skip_large`` (bit 12 of each partition's ``CONTROL``
+word, reset 0) is made on the tap-leakage ECO's partition in metal alone:
+no cell is added, removed, moved or resized, and only wires, vias and the
+connections of spare and tie cells change. Its specification is the second
+patch in ``eco/``. A later change of the same kind follows these stages, in
+this order.
+
+#. The patched RTL is synthesized. Its netlist is the reference of the
+   equivalence jobs and of sign-off's ``equiv`` check.
+#. The edit script (``flow/meco/edit.tcl``) loads the routed partition,
+   takes for each new function the unused spare of the group nearest to the
+   logic that it joins, and makes and breaks connections. It names every
+   spare used and every connection in ``edits.txt``. A spare flop joins a
+   scan chain behind a flop of its own clock leaf, and its clock pin joins
+   a leaf of that tree with a load pin to spare.
+#. The route step (``flow/meco/route.tcl``) holds every net whose pins did
+   not change as fixed wiring and routes only the changed nets. A spare
+   whose pin the held wiring shuts in is set aside, and the edit is made
+   again without it. A new net that breaks the antenna rule takes a spare
+   diode.
+#. The stock flow's final report and stream steps extract the parasitics
+   and merge the GDS, and the timing views are written one corner a
+   session.
+#. Sign-off runs with a ``[frozen]`` table that keeps the base layers,
+   pins, pin order and outline against the tap-leakage ECO's layout, with
+   no except list. The gate-to-gate equivalence job and a layer-by-layer
+   comparison of both streams follow, and only metal and via layers may
+   differ.
+
+A timing, slew or antenna fault may be mended only by rerouting, a layer
+change or more spares. A new cell, a moved or resized cell, a new fill cell,
+a change to a held net or to any layer below Metal1 is not allowed. The
+top takes the new partition's views and stream and keeps its own layout.
+
+6.3 Spare map
+-------------
+
+Each level carries groups of 17 spare cells: one ``sg13g2_sdfrbpq_1``,
+``sg13g2_mux2_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+``sg13g2_xnor2_1``, ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_1``,
+``sg13g2_buf_4`` and ``sg13g2_antennanp``, one ``sg13g2_tiehi`` and three
+``sg13g2_tielo`` (the specification, section 12). A group's cells are named
+``spare_NN_ROLE``, where ROLE is ``flop``, ``mux``, ``nand``, ``nor``,
+``aoi``, ``oai``, ``xor``, ``xnor``, ``inv``, ``invx4``, ``buf``, ``bufx4``
+or ``diode``, and its ties ``spare_NN_tie_high_0`` and
+``spare_NN_tie_low_0`` to ``_2``. The spare cells are locked in place and
+the spare gates are dont_touch. The following tables give each group's
+centre in the level's own coordinates and the spares in use after the
+metal-only ECO. They are generated by ``scripts/spare_map.py`` from the final
+layouts of the release run.
+
+.. include:: spare_map.rst
 
 7 What the integrator must keep
 ===============================
@@ -113,7 +178,10 @@ in ``runs/``.
 * ``rst_n`` and ``aresetn`` as asynchronous active-low inputs (section 3),
   and ``test_mode`` and ``scan_en`` at 0 in function (section 4).
 * The views of one release together: the ``combiner_eco`` views contain the
-  ECO partition, and those of ``combiner`` the frozen one.
+  ECO partition, those of ``combiner_meco`` the metal-only ECO's, and those
+  of ``combiner`` the frozen one.
+* The spare cells (section 6.3), which must not be removed, moved or used
+  by fill or by a repair of the chip.
 
 8 Signed-off layouts
 ====================

@@ -528,7 +528,9 @@ Configuration      1.0.1 (mW)   Goal (mW)   Derivation
 
 Release 1.2 keeps these goals. Its spares carry no clock and no switching
 input, and the metal-only ECO (section 12.3) holds the tap-leakage ECO's
-goals.
+goals. The top's paths keep far more setup slack than its budgets need, so
+after its clock tree the top sizes cells down on paths with slack to spare
+and repairs the design rules again with a 20% margin.
 
 The saving comes from work that was done and thrown away. The SRAMs are
 written only while the delay is 2 or more, the delay buffer's read sources

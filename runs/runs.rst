@@ -220,3 +220,18 @@ exist at that stage.
      - 0
      - as run 12; branch_eco 280,824
      - ``13-release-1.1.rst``
+   * - 14
+     - all six
+     - fe51b47
+     - Spare groups in the base of both levels, the metal-only ECO of
+       ``CONTROL.skip_large`` (route step tried three ways), power recovery
+       in the top, all six levels to sign-off (figures recorded)
+     - branch +0.353, combiner +0.610, branch_eco +0.276, branch_meco
+       +0.278
+     - 0
+     - branch +0.064, combiner +0.111
+     - -
+     - 0
+     - branch 260,120; combiner 418,836; branch_eco and branch_meco
+       287,940
+     - ``14-spares-and-metal-eco.rst``
