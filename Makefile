@@ -143,10 +143,11 @@ ci:
 	signoff run signoff/combiner_meco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/combiner_meco
 	signoff run signoff/branch_meco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/branch_meco
 
-# Every level from a clean checkout to GDS, before and after the ECO, each
+# Every level from a clean checkout to GDS, before and after each ECO, each
 # with its whole sign-off run at the release bars, then the project's own
-# checks on the final netlists of each, the hand-off views and the ECO's
-# equivalence chain.
+# checks on the final netlists of each, the hand-off views and both ECOs'
+# equivalence chains. The second chain runs even when the first ends without
+# an answer, and the target fails with the status of the last that failed.
 SIGNOFF_FLAGS ?= --release
 
 signoff:
@@ -162,8 +163,7 @@ signoff:
 	signoff run signoff/combiner_meco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-meco
 	$(MAKE) handoff
-	$(MAKE) eco-equivalence
-	$(MAKE) meco-equivalence
+	status=0; $(MAKE) eco-equivalence || status=$$?; $(MAKE) meco-equivalence || status=$$?; exit $$status
 
 # Spare map of the integration notes, from the final layouts of the
 # metal-only ECO's partition and of the top
