@@ -501,7 +501,7 @@ work added the three after them.
      - Sign-off's ``[frozen]`` check of ``branch_meco``; the record's
        count of nets routed anew and held nets moved (none); the
        layer-by-layer GDS comparison, which shows no change below Metal1;
-       flat timing with both Liberty copies after the ECO (run 15).
+       flat timing with both Liberty copies after the ECO (run 14).
    * - M4
      - The ``registers`` case writes 0xFFFFFFFF to ``CONTROL`` and expects
        0xFF3, so it fails once bit 12 reads back, and the new case as a run
@@ -534,7 +534,7 @@ work added the three after them.
      - A grid place on an SRAM moves to its edge, and one that lands within
        half a pitch of a placed group is dropped. Three groups now stand in
        the channel, and every cell is within 111 um of a group.
-     - ``scripts/spare_map.py`` on the final layouts (runs 14 and 15).
+     - ``scripts/spare_map.py`` on the final layouts (run 14).
    * - M7
      - Held under dont_touch alone, two unchanged nets (a clock leaf and a
        signal) were moved by the router to make way for the new ones.
@@ -543,7 +543,7 @@ work added the three after them.
        then finds no way into some spare pins past the held wiring, so
        such a spare is set aside and the edit is made again without it.
      - The route step's record of held nets moved (none) and of spares set
-       aside (run 15).
+       aside (run 14).
    * - M8
      - The output pins of three spare multiplexers and one spare inverter
        that the edit took were covered by the base's wiring, so a later

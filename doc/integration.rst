@@ -187,18 +187,20 @@ layouts of the release run.
 ====================
 
 The layouts that were signed off are listed in the following table. Release
-1.1 lowered the partition's power and changed its layout and timing views,
-with its outline, pins and SRAM placement kept, so the top was laid out
-again on the new views. Run 12 built them, and run 13 rebuilt all four from
-a fresh clone of release 1.1, byte for byte the same. The layouts of
-releases 1.0 and 1.0.1 (runs 08 to 11) are replaced by these; views of
-the two releases must not be mixed.
+1.2 rebuilt both levels with spare groups in their base and recovered power
+in the top, with outline, pins and SRAM placement kept, and added the
+metal-only ECO. Run 14 built them in the working checkout; the rebuild of
+all six from a fresh clone of release 1.2 (run 15) has not been completed.
+The layouts of releases 1.0 to 1.1 (runs 08 to 13) are replaced by these, and views of different
+releases must not be mixed.
 
-================  ==========================  ===============  ================
-Level             Contents                    Runs             Commit
-================  ==========================  ===============  ================
-``branch``        Partition                   12, 13           07d1750 (1.1)
-``combiner``      Top with those partitions   12, 13           07d1750 (1.1)
-``branch_eco``    Partition after the ECO     12, 13           07d1750 (1.1)
-``combiner_eco``  Top with ECO partitions     12, 13           07d1750 (1.1)
-================  ==========================  ===============  ================
+=================  ===================================  ========  =============
+Level              Contents                             Runs      Commit
+=================  ===================================  ========  =============
+``branch``         Partition with spares                14        cdc9882 (1.2)
+``combiner``       Top with those partitions            14        cdc9882 (1.2)
+``branch_eco``     Partition after the tap-leakage ECO  14        cdc9882 (1.2)
+``combiner_eco``   Top with those partitions            14        cdc9882 (1.2)
+``branch_meco``    Partition after the metal-only ECO   14        cdc9882 (1.2)
+``combiner_meco``  Top with those partitions            14        cdc9882 (1.2)
+=================  ===================================  ========  =============

@@ -235,3 +235,16 @@ exist at that stage.
      - branch 260,120; combiner 418,836; branch_eco and branch_meco
        287,940
      - ``14-spares-and-metal-eco.rst``
+   * - 15
+     - all six
+     - cdc9882
+     - Clean rebuild of release 1.2 from a fresh clone: not completed (one
+       try lost with the machine, one running when recorded; branch and
+       combiner SIGNOFF PASS so far)
+     - as run 14 so far
+     - 0
+     - as run 14 so far
+     - -
+     - -
+     - -
+     - ``15-release-1.2.rst``
