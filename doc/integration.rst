@@ -189,18 +189,18 @@ layouts of the release run.
 The layouts that were signed off are listed in the following table. Release
 1.2 rebuilt both levels with spare groups in their base and recovered power
 in the top, with outline, pins and SRAM placement kept, and added the
-metal-only ECO. Run 14 built them in the working checkout; the rebuild of
-all six from a fresh clone of release 1.2 (run 15) has not been completed.
+metal-only ECO. Run 14 built them in the working checkout, and run 15 rebuilt
+all six from a fresh clone of release 1.2 with the same DEF and GDS files.
 The layouts of releases 1.0 to 1.1 (runs 08 to 13) are replaced by these, and views of different
 releases must not be mixed.
 
 =================  ===================================  ========  =============
 Level              Contents                             Runs      Commit
 =================  ===================================  ========  =============
-``branch``         Partition with spares                14        cdc9882 (1.2)
-``combiner``       Top with those partitions            14        cdc9882 (1.2)
-``branch_eco``     Partition after the tap-leakage ECO  14        cdc9882 (1.2)
-``combiner_eco``   Top with those partitions            14        cdc9882 (1.2)
-``branch_meco``    Partition after the metal-only ECO   14        cdc9882 (1.2)
-``combiner_meco``  Top with those partitions            14        cdc9882 (1.2)
+``branch``         Partition with spares                14, 15    cdc9882 (1.2)
+``combiner``       Top with those partitions            14, 15    cdc9882 (1.2)
+``branch_eco``     Partition after the tap-leakage ECO  14, 15    cdc9882 (1.2)
+``combiner_eco``   Top with those partitions            14, 15    cdc9882 (1.2)
+``branch_meco``    Partition after the metal-only ECO   14, 15    cdc9882 (1.2)
+``combiner_meco``  Top with those partitions            14, 15    cdc9882 (1.2)
 =================  ===================================  ========  =============

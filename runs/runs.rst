@@ -238,13 +238,13 @@ exist at that stage.
    * - 15
      - all six
      - cdc9882
-     - Clean rebuild of release 1.2 from a fresh clone: not completed (one
-       try lost with the machine, one running when recorded; branch and
-       combiner SIGNOFF PASS so far)
-     - as run 14 so far
+     - Clean rebuild of release 1.2 from a fresh clone (third try, two lost
+       with the machine): SIGNOFF PASS at all six levels, layouts equal to
+       run 14's; exit status 2 for the two undecided ECO equivalence jobs
+     - as run 14
      - 0
-     - as run 14 so far
+     - as run 14
      - -
-     - -
-     - -
+     - 0
+     - as run 14
      - ``15-release-1.2.rst``
