@@ -36,44 +36,44 @@ branch_meco,synth_cells,18646
 branch_meco,timed_endpoints,5614
 branch_meco,wire_length_um,902908
 combiner,bench_cycles_per_symbol,2
-combiner,cell_area_um2,418836
+combiner,cell_area_um2,417974
 combiner,core_area_um2,711726
 combiner,die_area_um2,3.77196e+06
 combiner,excepted_endpoints,110
 combiner,exceptions,6
-combiner,hold_slack_ns,0.111421
+combiner,hold_slack_ns,0.100576
 combiner,max_delays_ns,61.816
 combiner,period_ns,7.272
-combiner,power_mw,106.252
-combiner,setup_slack_ns,0.609613
+combiner,power_mw,106.149
+combiner,setup_slack_ns,0.523662
 combiner,synth_cells,27037
 combiner,timed_endpoints,10064
-combiner,wire_length_um,1.63336e+06
+combiner,wire_length_um,1.63274e+06
 combiner_eco,bench_cycles_per_symbol,2
-combiner_eco,cell_area_um2,418836
+combiner_eco,cell_area_um2,417974
 combiner_eco,core_area_um2,711726
 combiner_eco,die_area_um2,3.77196e+06
 combiner_eco,excepted_endpoints,110
 combiner_eco,exceptions,6
-combiner_eco,hold_slack_ns,0.111421
+combiner_eco,hold_slack_ns,0.100576
 combiner_eco,max_delays_ns,61.816
 combiner_eco,period_ns,7.272
-combiner_eco,power_mw,108.92
-combiner_eco,setup_slack_ns,0.609613
+combiner_eco,power_mw,108.818
+combiner_eco,setup_slack_ns,0.523662
 combiner_eco,synth_cells,27037
 combiner_eco,timed_endpoints,10064
-combiner_eco,wire_length_um,1.63336e+06
+combiner_eco,wire_length_um,1.63274e+06
 combiner_meco,bench_cycles_per_symbol,2
-combiner_meco,cell_area_um2,418836
+combiner_meco,cell_area_um2,417974
 combiner_meco,core_area_um2,711726
 combiner_meco,die_area_um2,3.77196e+06
 combiner_meco,excepted_endpoints,110
 combiner_meco,exceptions,6
-combiner_meco,hold_slack_ns,0.111421
+combiner_meco,hold_slack_ns,0.100576
 combiner_meco,max_delays_ns,61.816
 combiner_meco,period_ns,7.272
-combiner_meco,power_mw,109.024
-combiner_meco,setup_slack_ns,0.609613
+combiner_meco,power_mw,108.922
+combiner_meco,setup_slack_ns,0.523662
 combiner_meco,synth_cells,27037
 combiner_meco,timed_endpoints,10064
-combiner_meco,wire_length_um,1.63336e+06
+combiner_meco,wire_length_um,1.63274e+06

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# aclk matched to clk, budgets read again, timing repaired
+# Clock buffers sized, aclk matched to clk, budgets read again, timing
+# repaired
 # ----------------------------------------------------------------------------
 source $::env(PROJECT_DIR)/flow/common/export.tcl
 source $::env(PROJECT_DIR)/flow/common/timing_report.tcl
@@ -13,6 +14,150 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock buffers sized to their load
+# The kit's buffers draw internal power in proportion to their drive at
+# every clock edge (about 18.5 uW for a buf_16 against 5.0 uW for a buf_4 at
+# the workload), and the tree builder puts 16x buffers on leaves that drive
+# one clock gate a few microns away. Each clock buffer, leaves first, takes
+# the smallest buffer that keeps its output slew within the tree's bound and
+# every sink below it (register, clock gate or partition clock pin) within
+# 10 ps of its arrival in the built tree, latest and earliest. The slew
+# bound is the 100 ps that the built tree reaches at its registers, or the
+# buffer's own slew where that is higher. Inverters draw little internal
+# power and keep their size.
+set ::clock_size_slew 0.100
+set ::clock_size_shift 0.010
+
+proc clock_tree_cells { } {
+  # Buffers and inverters on each clock's nets, with their depth; sinks are
+  # the input pins on those nets of every other cell.
+  set cells {}
+  set sinks {}
+  set block [ord::get_db_block]
+  foreach clock { clk aclk } {
+    set front [list [list [[$block findBTerm $clock] getNet] 0]]
+    while { [llength $front] } {
+      set next {}
+      foreach item $front {
+        lassign $item net depth
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          if { [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] } {
+            lappend cells [list $inst [expr { $depth + 1 }]]
+          } else {
+            lappend sinks $pin
+          }
+          if { [regexp {^sg13g2_(buf|inv|s?lgcp)_[0-9]+$} $master] } {
+            foreach out [$inst getITerms] {
+              if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+                lappend next [list [$out getNet] [expr { $depth + 1 }]]
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [list $cells $sinks]
+}
+
+proc clock_sinks_below { inst } {
+  # Sink pins in the subtree of one tree cell
+  set sinks {}
+  set front {}
+  foreach out [$inst getITerms] {
+    if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+      lappend front [$out getNet]
+    }
+  }
+  while { [llength $front] } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set below [$iterm getInst]
+        set master [[$below getMaster] getName]
+        if { [regexp {^sg13g2_(buf|inv|s?lgcp)_[0-9]+$} $master] } {
+          foreach out [$below getITerms] {
+            if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+              lappend next [$out getNet]
+            }
+          }
+        }
+        if { ![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] } {
+          lappend sinks [get_pins [$below getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc size_clock_buffers { } {
+  lassign [clock_tree_cells] cells sinks
+  set reference [dict create]
+  foreach pin $sinks {
+    dict set reference [get_full_name $pin] \
+      [list [get_property $pin arrival_max] [get_property $pin arrival_min]]
+  }
+  set before 0
+  set after 0
+  set resized 0
+  foreach item [lsort -integer -decreasing -index 1 $cells] {
+    set inst [lindex $item 0]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] } {
+      continue
+    }
+    incr before $size
+    set below [clock_sinks_below $inst]
+    set out [get_pins $name/X]
+    set slew_bound [expr { max($::clock_size_slew, [get_property $out slew_max]) }]
+    set kept $master
+    foreach smaller { 1 2 4 8 } {
+      if { $smaller >= $size } {
+        break
+      }
+      replace_cell $name sg13g2_buf_$smaller
+      set fits [expr { [get_property $out slew_max] <= $slew_bound }]
+      foreach pin $below {
+        if { !$fits } {
+          break
+        }
+        lassign [dict get $reference [get_full_name $pin]] max min
+        if { abs([get_property $pin arrival_max] - $max) > $::clock_size_shift
+             || abs([get_property $pin arrival_min] - $min) > $::clock_size_shift } {
+          set fits 0
+        }
+      }
+      if { $fits } {
+        set kept sg13g2_buf_$smaller
+        break
+      }
+    }
+    replace_cell $name $kept
+    regexp {([0-9]+)$} $kept -> size_now
+    incr after $size_now
+    if { $kept ne $master } {
+      incr resized
+    }
+  }
+  utl::info FLW 983 [format "Clock buffers sized to their load: %d of them, drive %d down to %d." \
+    $resized $before $after]
+}
+
+size_clock_buffers
+
 # aclk matched to clk
 # The AXI slave and the register file exchange data every cycle with no
 # synchronizer, so the smaller aclk tree is delayed at its root until its
@@ -22,7 +167,15 @@ proc aclk_lag { } {
   expr { [mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] }
 }
 
+proc refresh_clock_timing { } {
+  estimate_parasitics -placement
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 proc delay_aclk { cell name } {
+  # One delay cell at the aclk port; returns its name, which the netlist
+  # may have made unique.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port [$block findBTerm aclk]
@@ -30,32 +183,69 @@ proc delay_aclk { cell name } {
   set y [expr { double([[$block getCoreArea] yMin]) / $dbu + 2.0 }]
   insert_buffer -net [[$port getNet] getName] -buffer_cell $cell \
     -buffer_name $name -net_name ${name}_net -location [list $x $y]
-  set_dont_touch [get_cells $name]
-  detailed_placement
-  estimate_parasitics -placement
-  read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
+  refresh_clock_timing
+  set loads [[$port getNet] getITerms]
+  if { [llength $loads] != 1 } {
+    utl::error FLW 984 "aclk port drives [llength $loads] pins after the delay cell went in."
+  }
+  return [[[lindex $loads 0] getInst] getName]
 }
 
+proc remove_delay_cell { name } {
+  # The cell's loads go back onto the port's net, and the cell and its net
+  # are deleted.
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set port_net [[$block findBTerm aclk] getNet]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set out_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  refresh_clock_timing
+}
+
+# Each stage puts in the slowest cell and steps down to faster ones while it
+# overshoots; a stage where even the fastest overshoots is taken out again.
+# The cells kept are placed legally and held once every stage stands.
+set delay_cells { sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 }
 set tolerance 0.04
+set delay_kept {}
 for { set stage 1 } { $stage <= 12 && [aclk_lag] > $tolerance } { incr stage } {
   set lag [aclk_lag]
+  set name [delay_aclk [lindex $delay_cells 0] aclk_delay_$stage]
   set placed 0
-  foreach cell { sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 } {
-    begin_trial
-    delay_aclk $cell aclk_delay_$stage
+  foreach cell $delay_cells {
+    replace_cell $name $cell
+    refresh_clock_timing
     if { [aclk_lag] > -$tolerance } {
-      end_trial -keep
       set placed 1
       break
     }
-    end_trial -undo
+  }
+  if { $placed } {
+    lappend delay_kept $name
+  } else {
+    remove_delay_cell $name
   }
   utl::info FLW 980 [format "aclk stage %d: clk lagged %.3f ns, now %.3f ns." $stage $lag [aclk_lag]]
   if { !$placed } {
     break
   }
 }
+foreach name $delay_kept {
+  set_dont_touch [get_cells $name]
+}
+detailed_placement
+refresh_clock_timing
 
 # Spread of each clock's arrivals at its registers
 foreach clock { clk aclk } {
