@@ -25,10 +25,21 @@ $(BUILD)/synth/$(DESIGN).v: $(call stamp,synth)
 # in its results folder, and each call runs its steps without date checks.
 ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN)/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
-  WORK_HOME=$(abspath $(BUILD))/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS)
+# Settings that only laypnr has are kept here, one file for each level that
+# has some. The level's scripts source the file that LAYOUT_HOOKS names, and
+# the floorplan stage, where they are set, follows its contents.
+LAYOUT_HOOKS_combiner = tools/top_hooks.tcl
+LAYOUT_HOOKS = $(LAYOUT_HOOKS_$(DESIGN))
+ifneq ($(LAYOUT_HOOKS),)
+$(eval $(call stamp_rule,layout_hooks,$(LAYOUT_HOOKS)))
+endif
 
-$(BUILD)/floorplan/floorplan.def: $(BUILD)/synth/$(DESIGN).v $(call stamp,floorplan)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+  WORK_HOME=$(abspath $(BUILD))/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+  $(if $(LAYOUT_HOOKS),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)))
+
+$(BUILD)/floorplan/floorplan.def: $(BUILD)/synth/$(DESIGN).v $(call stamp,floorplan) \
+  $(if $(LAYOUT_HOOKS),$(call stamp,layout_hooks))
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/synth/$(DESIGN).v $(ORFS_RESULTS)/1_2_yosys.v
