@@ -6,6 +6,8 @@ source $::env(PROJECT_DIR)/flow/common/scan.tcl
 
 scan_swap scan_en
 
-# Repairs buffer no net against crosstalk, which no limit of the top asks
-# for and which fills the strip with buffers on its long buses.
-set_signoff_parts -noise_cures 0
+# Settings of the place and route tool's own for the top's repairs, which
+# the database keeps for the later stages (tools/README.rst)
+if { [info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne "" } {
+  source $::env(LAYOUT_HOOKS)
+}
