@@ -432,12 +432,15 @@ The cases are given in the following table.
        0.34 mW of buffers on the sample buses, so the top's own logic drew
        23.21 mW against 23.18 mW.
      - Low
-     - None in this release. Delay cells beside the partition's clock port
+     - None in release 1.1. Delay cells beside the partition's clock port
        restored the insertion delay of release 1.0.1 and brought the top's
        own logic to 23.13 mW, but the ECO partition then missed flat setup
-       with the kit's Liberty by 0.066 ns, so they were withdrawn. The miss
-       stays listed.
-     - Runs 12 and 13; ``signoff/pending``.
+       with the kit's Liberty by 0.066 ns, so they were withdrawn. Release
+       1.2 recovered power on the top's paths with slack to spare (23.175
+       mW at the base top, 23.181 mW at the ECO tops), and release 1.2.1
+       sizes the top's clock buffers to their load (23.073 and 23.079 mW).
+     - Runs 12 to 16; sign-off's power check with the top's per-instance
+       file (run 16).
 
 7 Release 1.2 review
 ====================

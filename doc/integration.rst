@@ -191,16 +191,18 @@ The layouts that were signed off are listed in the following table. Release
 in the top, with outline, pins and SRAM placement kept, and added the
 metal-only ECO. Run 14 built them in the working checkout, and run 15 rebuilt
 all six from a fresh clone of release 1.2 with the same DEF and GDS files.
-The layouts of releases 1.0 to 1.1 (runs 08 to 13) are replaced by these, and views of different
-releases must not be mixed.
+Release 1.2.1 sizes the top's clock buffers to their load and keeps the
+partitions of release 1.2; run 16 rebuilt all six from a fresh clone of it.
+The layouts of releases 1.0 to 1.2 (runs 08 to 15) are replaced by these,
+and views of different releases must not be mixed.
 
-=================  ===================================  ========  =============
-Level              Contents                             Runs      Commit
-=================  ===================================  ========  =============
-``branch``         Partition with spares                14, 15    cdc9882 (1.2)
-``combiner``       Top with those partitions            14, 15    cdc9882 (1.2)
-``branch_eco``     Partition after the tap-leakage ECO  14, 15    cdc9882 (1.2)
-``combiner_eco``   Top with those partitions            14, 15    cdc9882 (1.2)
-``branch_meco``    Partition after the metal-only ECO   14, 15    cdc9882 (1.2)
-``combiner_meco``  Top with those partitions            14, 15    cdc9882 (1.2)
-=================  ===================================  ========  =============
+=================  ===================================  ==========  ===============
+Level              Contents                             Runs        Commit
+=================  ===================================  ==========  ===============
+``branch``         Partition with spares                14, 15, 16  b849312 (1.2.1)
+``combiner``       Top with those partitions            16          b849312 (1.2.1)
+``branch_eco``     Partition after the tap-leakage ECO  14, 15, 16  b849312 (1.2.1)
+``combiner_eco``   Top with those partitions            16          b849312 (1.2.1)
+``branch_meco``    Partition after the metal-only ECO   14, 15, 16  b849312 (1.2.1)
+``combiner_meco``  Top with those partitions            16          b849312 (1.2.1)
+=================  ===================================  ==========  ===============

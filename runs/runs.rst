@@ -248,3 +248,16 @@ exist at that stage.
      - 0
      - as run 14
      - ``15-release-1.2.rst``
+   * - 16
+     - combiner, both ECO tops; all six
+     - 7f1afd4, b849312
+     - The top's clock buffers sized to their load: sign-off of the three
+       tops recorded in the working checkout, the top's own logic 23.073
+       and 23.079 mW; clean rebuild of release 1.2.1 from a fresh clone
+     - combiner +0.524
+     - 0
+     - combiner +0.101
+     - -
+     - 0
+     - combiner 417,974
+     - ``16-release-1.2.1.rst``
