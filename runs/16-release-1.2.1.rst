@@ -157,6 +157,102 @@ map is unchanged.
 5 Clean rebuild of release 1.2.1
 ================================
 
-The clean rebuild of commit b849312 with ``make signoff THREADS=8``, in a
-fresh clone with no ``build`` folder, an empty HOME and the environment of
-run 15, was running when this record was written.
+Release 1.2.1 is commit b849312. Its clean rebuild is the command ``make
+signoff THREADS=8`` in a fresh clone of it, with no ``build`` folder or
+link when make starts, an empty HOME (a new folder outside the checkout)
+and an environment that holds only PATH, HOME, the kit's and the flow's
+folders and the Python with KLayout, as in run 15. It ran to its end in
+4,670 s (77.8 minutes) and ended with exit status 2, the status of the
+metal-only ECO's RTL-to-synthesis equivalence job, which had no answer
+within its budget. Every other step passed. CI (``.ci/run``) ran beside it
+on a fresh clone of commit a1e29d5, which adds only this record and the
+documents to b849312, with an empty HOME, and passed (exit status 0) in
+192 s. The run's verdicts are given in the following table, in the order
+in which they were printed.
+
+===================================================  ====================
+Step                                                 Verdict
+===================================================  ====================
+Sign-off of ``branch`` at the release bars           SIGNOFF PASS, 30
+                                                     passed
+Sign-off of ``combiner`` at the release bars         SIGNOFF PASS, 31
+                                                     passed
+Sign-off of ``branch_eco`` at the release bars       SIGNOFF PASS, 31
+                                                     passed
+Sign-off of ``combiner_eco`` at the release bars     SIGNOFF PASS, 32
+                                                     passed
+Sign-off of ``branch_meco`` at the release bars      SIGNOFF PASS, 31
+                                                     passed
+Sign-off of ``combiner_meco`` at the release bars    SIGNOFF PASS, 32
+                                                     passed
+Own checks on the base, ECO and metal-only pairs     all passed
+Hand-off views of the six levels                     written and read back
+Equivalence, RTL to synthesis and to the routed      equal
+netlist, both levels
+Equivalence, ECO routed netlist to its synthesis     equal
+Equivalence, patched RTL to ECO synthesis            no answer at 1,200 s,
+                                                     95 FIR points open
+Equivalence, metal-only routed netlist to its        equal
+synthesis
+Equivalence, RTL with both patches to metal-only     no answer at 1,200 s,
+synthesis                                            wall budget run out
+===================================================  ====================
+
+Each sign-off gave no item as not run, and every power goal was met. The
+figures of this run's sign-off reports equal those of section 4 for the
+three tops and those of run 15 for the three partitions, as given in the
+following table.
+
+==============  =========  ========  ==========  ============  ===========
+Level           Power mW   Goal mW   Top's own   Setup, slow   Hold, fast
+==============  =========  ========  ==========  ============  ===========
+branch          20.769     22.28     -           +0.353 ns     +0.064 ns
+combiner        106.15     112.30    23.073 mW   +0.524 ns     +0.101 ns
+branch_eco      21.435     22.80     -           +0.276 ns     +0.063 ns
+combiner_eco    108.82     114.38    23.079 mW   +0.524 ns     +0.101 ns
+branch_meco     21.461     22.80     -           +0.278 ns     +0.063 ns
+combiner_meco   108.92     114.38    23.079 mW   +0.524 ns     +0.101 ns
+==============  =========  ========  ==========  ============  ===========
+
+The metal-only edit again used 9 spares and left 368, and its route step's
+fourth try routed 28 changed nets around 22,544 held nets after three tries
+that the held wiring shut in (one inverter and three multiplexers set
+aside); the GDS comparison showed changes on Metal2 to Metal5 and Via1 to
+Via4 only, and no base-layer shape changed. Sign-off's mutant checks gave
+29 of 30 and 20 of 20 at the partitions and 30 of 30 and 20 of 20 at the
+tops.
+
+The final DEF and GDS files are given in the following table (the first
+12 digits of each MD5). The partitions' equal those of runs 14 and 15, and
+the tops' those of the working checkout in section 4.
+
+===============  ==============  ==============
+Level            DEF MD5         GDS MD5
+===============  ==============  ==============
+branch           0ad3b13888c2    2fc1cfd34a57
+combiner         90305de38a6c    3319d49e60cf
+branch_eco       ee5dccfb067e    391f5bc857d6
+combiner_eco     90305de38a6c    ef19ed3b3aeb
+branch_meco      e8b11c44e87d    54b4fbbb98d5
+combiner_meco    90305de38a6c    518967fa9cc9
+===============  ==============  ==============
+
+The files that the run wrote outside its checkout were listed by a search
+of the machine's disk for files newer than the run's start. Besides the
+run's own HOME folder, in which KLayout made its settings folders, and
+temporary files, they were the CI run's HOME folder and a picture log of
+the working checkout, both of work beside the run. No result of the run
+lies outside the checkout.
+
+6 What stays open
+=================
+
+* The two undecided equivalence jobs, as listed in ``signoff/pending``.
+* The top's setup slack at sign-off fell from +0.610 to +0.524 ns, and the
+  flat setup with the kit's Liberty before the ECOs from +0.216 to
+  +0.162 ns; both stay positive.
+* Two 16x leaves that drive one clock gate each (``clkbuf_leaf_9_clk`` and
+  ``clkbuf_leaf_14_clk``) keep their size, since every smaller size moved
+  their gates' subtrees by more than 10 ps; the sizing does not re-balance
+  a subtree, and it leaves the inverters of the gated subtrees alone.
+* The weaknesses listed in the README stand.

@@ -253,7 +253,9 @@ exist at that stage.
      - 7f1afd4, b849312
      - The top's clock buffers sized to their load: sign-off of the three
        tops recorded in the working checkout, the top's own logic 23.073
-       and 23.079 mW; clean rebuild of release 1.2.1 from a fresh clone
+       and 23.079 mW; clean rebuild of release 1.2.1 from a fresh clone,
+       SIGNOFF PASS at all six levels, exit status 2 for the two undecided
+       ECO equivalence jobs
      - combiner +0.524
      - 0
      - combiner +0.101
