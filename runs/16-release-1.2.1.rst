@@ -52,9 +52,9 @@ undo commands, which OpenROAD does not have, against the project's rule
 that the layout scripts keep to OpenROAD's commands; and its
 ``set_dont_touch`` on each kept delay cell found no cell, since the netlist
 had made the cell's name unique (``aclk_delay_16050`` for
-``aclk_delay_1``, warning ``STA-0349`` in every earlier build). The
-top's floorplan script also called the tool's own crosstalk setting
-directly.
+``aclk_delay_1``, warning ``STA-0349`` in the top's clock tree log of
+run 15). The top's floorplan script also called the tool's own crosstalk
+setting directly.
 
 3 The change
 ============
