@@ -255,4 +255,35 @@ lies outside the checkout.
   ``clkbuf_leaf_14_clk``) keep their size, since every smaller size moved
   their gates' subtrees by more than 10 ps; the sizing does not re-balance
   a subtree, and it leaves the inverters of the gated subtrees alone.
+* Density, in section 7.
 * The weaknesses listed in the README stand.
+
+7 Density of the final streams
+==============================
+
+The kit's density deck (``run_drc.py --density_only`` of its KLayout
+set-up) was run by hand on the final streams of ``branch_meco`` and
+``combiner_meco`` of this run's clean rebuild; it is not a step of the
+flow or of sign-off. Neither level draws metal or active fill, and both
+fail the deck. Its densities are given in the following table.
+
+===========  ==========  ===============  ================
+Layer        Bounds %    branch_meco %    combiner_meco %
+===========  ==========  ===============  ================
+Activ        35 to 55    35.83            32.95
+GatPoly      15 or more  22.67            20.79
+Metal1       35 to 60    28.03            25.78
+Metal2       35 to 60    14.01            11.84
+Metal3       35 to 60    15.41            14.06
+Metal4       35 to 60    15.87            12.94
+Metal5       35 to 60    7.87             8.85
+TopMetal1    25 to 70    5.81             6.38
+TopMetal2    25 to 70    0.00             40.23
+===========  ==========  ===============  ================
+
+The partition fails the global rules of Metal1 to Metal5, TopMetal1 and
+TopMetal2 (the top's grid carries TopMetal2 over it); the top fails those
+of Metal1 to Metal5, TopMetal1 and Activ, and the window rules of Metal1
+(1 marker) and Metal2 to Metal5 (18 markers each). The deck took 52 s on
+the partition and 315 s on the top. Sign-off's DRC passes at all six
+levels. Fill is left to the chip's assembly and stays open here.
