@@ -182,6 +182,12 @@ layouts of the release run.
   of ``combiner`` the frozen one.
 * The spare cells (section 6.3), which must not be removed, moved or used
   by fill or by a repair of the chip.
+* Fill: the streams carry no metal or active fill, and fail the kit's
+  density minimums as delivered (Metal1 to Metal5 between 8% and 28%
+  against 35%, TopMetal1 about 6% against 25%, the top's Activ 33% against
+  35%; run 16, section 7). The chip's fill step must bring every layer
+  within the kit's density rules over the block, around the spare cells
+  and without shorting the held wiring.
 
 8 Signed-off layouts
 ====================
