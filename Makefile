@@ -232,6 +232,7 @@ else
 
 DESIGN_CONFIG := $(CURDIR)/flow/$(DESIGN)/config.mk
 include $(DESIGN_CONFIG)
+include flow/$(DESIGN)/fill.mk
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
@@ -242,15 +243,16 @@ FINAL_FILES  = $(FINAL)/final.gds $(FINAL)/final.def $(FINAL)/final.v \
                $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(corner).spef)
 VIEW_CORNERS = slow typ fast
 VIEW_FILES   = $(BUILD)/views/$(DESIGN).lef $(VIEW_CORNERS:%=$(BUILD)/views/$(DESIGN)_%.lib)
+ROUTE_VIEWS  = $(BUILD)/views_route/$(DESIGN).lef $(VIEW_CORNERS:%=$(BUILD)/views_route/$(DESIGN)_%.lib)
 EARLY_FILES  = $(BUILD)/views_early/$(DESIGN).lef $(CORNERS:%=$(BUILD)/views_early/$(DESIGN)_%.lib)
 VIEW_SDC     = $(BUILD)/views_sdc/$(notdir $(SDC_FILE))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all synth floorplan place cts grt route finish views views_early check gate early \
+.PHONY: all synth floorplan place cts grt route fill finish views views_route views_early check gate early \
         level-signoff signoff ci own-checks clean
-all: finish views check equivalence
+all: finish views $(if $(filter branch,$(DESIGN)),views_route) check equivalence
 
 synth:       $(BUILD)/synth/$(DESIGN).v
 floorplan:   $(BUILD)/floorplan/floorplan.png
@@ -258,8 +260,10 @@ place:       $(BUILD)/place/placed.png
 cts:         $(BUILD)/cts/cts.png
 grt:         $(BUILD)/grt/timing.txt
 route:       $(BUILD)/route/routed.png
+fill:        $(BUILD)/fill/fill.odb
 finish:      $(FINAL_FILES) $(FINAL)/final.png
 views:       $(VIEW_FILES)
+views_route: $(ROUTE_VIEWS)
 views_early: $(EARLY_FILES)
 check:       $(BUILD)/place/check.txt
 
@@ -280,7 +284,9 @@ $(eval $(call stamp_rule,place,$(DESIGN_CONFIG) $(HELPERS) $(PRE_IO_PLACEMENT_TC
 $(eval $(call stamp_rule,cts,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL)))
 $(eval $(call stamp_rule,grt,$(DESIGN_CONFIG) $(HELPERS) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
 $(eval $(call stamp_rule,route,$(DESIGN_CONFIG) $(HELPERS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)))
-$(eval $(call stamp_rule,finish,$(DESIGN_CONFIG) $(HELPERS) $(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py))
+$(eval $(call stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(COMMON)/fill_stage.tcl flow/$(DESIGN)/fill.mk))
+$(eval $(call stamp_rule,finish,$(DESIGN_CONFIG) $(HELPERS) $(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py \
+  $(COMMON)/gds_fill.py))
 $(eval $(call stamp_rule,views,$(SDC_FILES) $(COMMON)/abstract.tcl))
 $(eval $(call stamp_rule,check,$(DESIGN_CONFIG) scripts/check_floorplan.py))
 
@@ -290,10 +296,18 @@ include tools/flow.mk
 # Layout for the top
 # ----------------------------------------------------------------------------
 # Pin shapes are copied onto the drawn metal, where the top's wires meet
-# them.
+# them, and the Activ and GatPoly fill, which the database has no layer
+# for, is drawn into the top cell. $(call GDS_FINISH,STREAM,FINAL)
+define GDS_FINISH
+$(KLAYOUT) -zz -rd input=$(1) -rd output=$(2:.gds=_pins.gds) -rd pin_datatype=$(GDS_PIN_DATATYPE) \
+  -rd drawing_datatype=$(GDS_DRAWING_DATATYPE) -r $(COMMON)/gds_pins.py
+$(KLAYOUT) -zz -rd input=$(2:.gds=_pins.gds) -rd output=$(2) -rd report=$(dir $(2))base_fill.txt \
+  -r $(COMMON)/gds_fill.py
+rm -f $(2:.gds=_pins.gds)
+endef
+
 $(FINAL)/final.gds: $(FINAL)/stream.gds $(call stamp,finish)
-	$(KLAYOUT) -zz -rd input=$< -rd output=$@ -rd pin_datatype=$(GDS_PIN_DATATYPE) \
-	  -rd drawing_datatype=$(GDS_DRAWING_DATATYPE) -r $(COMMON)/gds_pins.py
+	$(call GDS_FINISH,$<,$@)
 
 # Timing views are written without driving cells on the inputs.
 $(VIEW_SDC): $(call stamp,views)

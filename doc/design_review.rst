@@ -162,9 +162,9 @@ are given in the following table.
 =================
 
 The leakage of the conjugate taps, taken after sign-off as an ECO on the
-partition, was reviewed in the same way: a reviewer with no part in the
-change worked cases through the ECO's specification, model and RTL, and ran
-wrong implementations against its tests. Cases 14 to 18 were raised before
+partition, was reviewed in the same way. Cases were worked through the
+ECO's specification, model and RTL, and wrong implementations were run
+against its tests. Cases 14 to 18 were raised before
 the change was written, and 19 to 21 came from the review. The cases are
 given in the following table.
 

@@ -28,10 +28,14 @@ export FLOW_SDC_FILE   = $(SDC_FILE)
 # Libraries
 # ----------------------------------------------------------------------------
 # The hardened partition comes as an abstract and one timing view for each
-# corner. Its final views replace the early ones as soon as they exist; the
-# early ones have no typical view.
+# corner. Its routed views replace the early ones as soon as they exist; the
+# early ones have no typical view. The top is laid out against the views of
+# the routed partition before its fill, so that the fill moves nothing at
+# the top; sign-off and the hand-off read the final views with the fill.
 BRANCH_BUILD ?= $(PROJECT_DIR)/build/branch
-ifneq ($(wildcard $(BRANCH_BUILD)/views/branch.lef),)
+ifneq ($(wildcard $(BRANCH_BUILD)/views_route/branch.lef),)
+BRANCH_VIEWS ?= $(BRANCH_BUILD)/views_route
+else ifneq ($(wildcard $(BRANCH_BUILD)/views/branch.lef),)
 BRANCH_VIEWS ?= $(BRANCH_BUILD)/views
 else
 BRANCH_VIEWS ?= $(BRANCH_BUILD)/views_early

@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 eco_load $::env(ECO_START)
 set block [ord::get_db_block]
+
+# Metal fill off
+# The start is the filled partition. Its fill goes first, so that the new
+# cells and wires never meet old fill; the fill step draws it all again.
+source [file join $::eco_flow ../common/metal_fill.tcl]
+utl::info FLW 1106 "[metal_fill::remove all] metal fill shapes of the start removed."
 set db [ord::get_db]
 set ::fanout_limit $::env(ECO_MAX_FANOUT)
 write_snapshot $::eco_dir/start.txt

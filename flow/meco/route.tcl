@@ -47,6 +47,55 @@ set route_args [list -output_drc $::eco_dir/route/drc.rpt -verbose 1]
 file mkdir $::eco_dir/route
 
 set open [hold_wiring]
+
+# ----------------------------------------------------------------------------
+# Fill on the way
+# ----------------------------------------------------------------------------
+# The metal fill of every tile that a changed net's guides or cells reach
+# is removed ahead of the route. Tiles that its new wires reach beyond
+# those lose their fill after the route. The fill step draws the fill of
+# all of them again, and of no other tile.
+source [file join $::eco_flow ../common/metal_fill.tcl]
+
+proc box_tiles { box } {
+  return [metal_fill::tiles_of_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc way_tiles { names } {
+  set tiles {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    foreach guide [$net getGuides] {
+      lappend tiles {*}[box_tiles [$guide getBox]]
+    }
+    foreach iterm [$net getITerms] {
+      lappend tiles {*}[box_tiles [[$iterm getInst] getBBox]]
+    }
+  }
+  return [lsort -unique $tiles]
+}
+
+proc wire_tiles { names } {
+  set tiles {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach name $names {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    $shapes begin $wire
+    while { [$shapes next $shape] } {
+      lappend tiles {*}[metal_fill::tiles_of_box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort -unique $tiles]
+}
+
+set cleared [way_tiles $open]
+utl::info FLW 1025 "[metal_fill::remove $cleared] fill shapes removed from [llength $cleared] tiles on the\
+  changed nets' way."
+
 detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
@@ -109,6 +158,23 @@ set left [antenna_nets $::eco_dir/route/antennas.txt]
 if { [llength $left] > 0 } {
   utl::warn FLW 1023 "Antenna faults are left on [join $left { }]."
 }
+
+# Tiles to fill again
+set crossed [wire_tiles $open]
+set beyond {}
+foreach tile $crossed {
+  if { [lsearch -exact $cleared $tile] < 0 } {
+    lappend beyond $tile
+  }
+}
+utl::info FLW 1026 "[metal_fill::remove $beyond] fill shapes removed from [llength $beyond] tiles that the\
+  new wires reach beyond their guides."
+set refill [open $::eco_dir/fill_tiles.txt w]
+puts $refill "# generated-by: flow/meco/route.tcl, tiles whose metal fill is drawn again"
+foreach tile [lsort -unique [concat $cleared $beyond]] {
+  puts $refill $tile
+}
+close $refill
 
 # ----------------------------------------------------------------------------
 # Records
