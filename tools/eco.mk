@@ -14,19 +14,20 @@ ECO_NETLIST       ?= $(ECO_OUT)/synth/$(DESIGN).v
 ECO_DIR     = $(abspath $(ECO_OUT))
 ECO_FLOW    = flow/eco
 ECO_COMMON  = tools/eco_repair.tcl $(ECO_FLOW)/common.tcl $(ECO_FLOW)/settings.mk $(COMMON)/scan.tcl $(COMMON)/spares.tcl \
-              $(COMMON)/timing_report.tcl $(DESIGN_CONFIG)
+              $(COMMON)/timing_report.tcl $(COMMON)/metal_fill.tcl $(DESIGN_CONFIG)
 ECO_RUN     = ECO_DIR=$(ECO_DIR) EXPORT_DIR=$(ECO_DIR) ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl) \
               $(LAYOUT) -exit
 ECO_RESULTS = $(ECO_DIR)/orfs/results/$(PLATFORM)/$(DESIGN)/eco
 ECO_FINAL   = $(ECO_DIR)/final
 
-.PHONY: eco eco-patch eco-netlist eco-place eco-repair eco-route eco-finish eco-views eco-frozen
+.PHONY: eco eco-patch eco-netlist eco-place eco-repair eco-route eco-fill eco-finish eco-views eco-frozen
 eco:         eco-finish
 eco-patch:   $(ECO_DIR)/patch.txt
 eco-netlist: $(ECO_DIR)/1_netlist.odb
 eco-place:   $(ECO_DIR)/2_place.odb
 eco-repair:  $(ECO_DIR)/3_repair.odb
 eco-route:   $(ECO_DIR)/4_route.odb
+eco-fill:    $(ECO_DIR)/5_fill.odb
 eco-finish:  $(ECO_FINAL)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -50,7 +51,10 @@ $(eval $(call eco_stamp_rule,place,$(ECO_FLOW)/place.tcl $(ECO_COMMON)))
 $(eval $(call eco_stamp_rule,repair,$(ECO_FLOW)/repair.tcl $(ECO_COMMON) $(SDC_FILES) \
   $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)))
 $(eval $(call eco_stamp_rule,route,$(ECO_FLOW)/route.tcl $(ECO_COMMON) $(COMMON)/fill.tcl))
-$(eval $(call eco_stamp_rule,finish,$(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py $(DESIGN_CONFIG)))
+$(eval $(call eco_stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(COMMON)/fill_stage.tcl \
+  flow/$(DESIGN)/fill.mk))
+$(eval $(call eco_stamp_rule,finish,$(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py $(COMMON)/gds_fill.py \
+  $(DESIGN_CONFIG)))
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -74,10 +78,15 @@ $(ECO_DIR)/3_repair.odb: $(ECO_DIR)/2_place.odb $(call eco_stamp,repair)
 $(ECO_DIR)/4_route.odb: $(ECO_DIR)/3_repair.odb $(call eco_stamp,route)
 	$(ECO_RUN) $(ECO_FLOW)/route.tcl 2>&1 | tee $(ECO_DIR)/4_route.log
 
+# The whole partition is filled again, with the same tiles and rules.
+$(ECO_DIR)/5_fill.odb: $(ECO_DIR)/4_route.odb $(call eco_stamp,fill)
+	FILL_START=$< FILL_RESULT=$@ FILL_REPORT=$(ECO_DIR)/fill.txt FILL_WORK=$(ECO_DIR)/fill_rules \
+	  $(LAYOUT) -exit $(COMMON)/fill_stage.tcl 2>&1 | tee $(ECO_DIR)/5_fill.log
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
-# The routed ECO becomes the fill stage of its own variant of the stock
+# The filled ECO becomes the fill stage of its own variant of the stock
 # flow, whose final report extracts each corner and whose stream merges the
 # GDS, as for the partition's own layout.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
@@ -88,9 +97,9 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 ECO_FINAL_OUTPUTS = $(ECO_FINAL)/final.def $(ECO_FINAL)/final.odb $(ECO_FINAL)/final.v \
                     $(ECO_FINAL)/stream.gds $(VIEW_CORNERS:%=$(ECO_FINAL)/%.spef)
 
-$(ECO_FINAL_OUTPUTS) &: $(ECO_DIR)/4_route.odb $(call eco_stamp,finish)
+$(ECO_FINAL_OUTPUTS) &: $(ECO_DIR)/5_fill.odb $(call eco_stamp,finish)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
-	cp $(ECO_DIR)/4_route.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_DIR)/5_fill.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_DIR)/4_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/final.odb
@@ -100,8 +109,7 @@ $(ECO_FINAL_OUTPUTS) &: $(ECO_DIR)/4_route.odb $(call eco_stamp,finish)
 
 
 $(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.def
-	$(KLAYOUT) -zz -rd input=$(ECO_FINAL)/stream.gds -rd output=$@ -rd pin_datatype=$(GDS_PIN_DATATYPE) \
-	  -rd drawing_datatype=$(GDS_DRAWING_DATATYPE) -r $(COMMON)/gds_pins.py
+	$(call GDS_FINISH,$(ECO_FINAL)/stream.gds,$@)
 
 # ----------------------------------------------------------------------------
 # Timing views, abstract and sign-off list

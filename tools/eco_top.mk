@@ -30,7 +30,6 @@ eco-top:
 	cp $(FINAL)/final.def $(ECO_TOP_RESULTS)/6_final.def
 	$(ECO_TOP_ORFS) do-gds
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/stream.gds
-	$(KLAYOUT) -zz -rd input=$(ECO_TOP_FINAL)/stream.gds -rd output=$(ECO_TOP_FINAL)/final.gds \
-	  -rd pin_datatype=$(GDS_PIN_DATATYPE) -rd drawing_datatype=$(GDS_DRAWING_DATATYPE) -r $(COMMON)/gds_pins.py
+	$(call GDS_FINISH,$(ECO_TOP_FINAL)/stream.gds,$(ECO_TOP_FINAL)/final.gds)
 
 endif

@@ -62,16 +62,39 @@ $(BUILD)/route/routed.def: $(BUILD)/grt/timing.txt $(call stamp,route)
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(BUILD)/route/drc.rpt
 
+# The fill stage draws the metal fill into the routed database, and the
+# finish starts from it in place of the stock flow's own fill step.
+$(BUILD)/fill/fill.odb: $(BUILD)/route/routed.def $(call stamp,fill)
+	mkdir -p $(@D)
+	FILL_START=$(ORFS_RESULTS)/5_route.odb FILL_RESULT=$@ FILL_REPORT=$(@D)/fill.txt FILL_WORK=$(@D)/rules \
+	  $(LAYOUT) -exit $(COMMON)/fill_stage.tcl 2>&1 | tee $(@D)/fill.log
+
 # The finish stage writes every final file at once.
 FINAL_OUTPUTS = $(FINAL)/final.def $(FINAL)/final.v $(FINAL)/stream.gds $(FINAL)/final.odb \
                 $(VIEW_CORNERS:%=$(FINAL)/%.spef)
 
-$(FINAL_OUTPUTS) &: $(BUILD)/route/routed.def $(call stamp,finish)
-	$(ORFS) do-finish do-gds
+$(FINAL_OUTPUTS) &: $(BUILD)/fill/fill.odb $(call stamp,finish)
+	cp $(BUILD)/fill/fill.odb $(ORFS_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/final.def
 	cp $(ORFS_RESULTS)/6_final.odb $(FINAL)/final.odb
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/stream.gds
+
+# The routed layout is also finished without fill, in a variant of its
+# own, for the views that the top is laid out against.
+UNFILLED         = $(BUILD)/unfilled
+UNFILLED_RESULTS = $(UNFILLED)/orfs/results/$(PLATFORM)/$(DESIGN)/unfilled
+UNFILLED_OUTPUTS = $(UNFILLED)/final/final.odb $(VIEW_CORNERS:%=$(UNFILLED)/final/%.spef)
+
+$(UNFILLED_OUTPUTS) &: $(BUILD)/route/routed.def $(call stamp,finish)
+	rm -rf $(UNFILLED)
+	mkdir -p $(UNFILLED_RESULTS) $(UNFILLED)/final
+	cp $(ORFS_RESULTS)/5_route.odb $(UNFILLED_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(UNFILLED_RESULTS)/6_1_fill.sdc
+	$(ORFS) WORK_HOME=$(abspath $(UNFILLED))/orfs FLOW_VARIANT=unfilled EXPORT_DIR=$(abspath $(UNFILLED)) \
+	  do-6_report
+	cp $(UNFILLED_RESULTS)/6_final.odb $(UNFILLED)/final/final.odb
 
 # ----------------------------------------------------------------------------
 # Timing views and abstract
@@ -90,6 +113,16 @@ $(BUILD)/views/$(DESIGN).lef: $(FINAL)/final.odb $(call stamp,views)
 $(BUILD)/views/$(DESIGN)_%.lib: $(FINAL)/final.odb $(FINAL)/%.spef $(VIEW_SDC)
 	mkdir -p $(@D)
 	VIEW_DATABASE=$< VIEW_LIBERTY="$(LIB_FILES_$*)" VIEW_PARASITICS=$(FINAL)/$*.spef VIEW_CORNER=$* \
+	  VIEW_LIBERTY_FILE=$@ $(VIEW) 2>&1 | tee $(@D)/$*.log
+
+# Views of the layout without fill
+$(BUILD)/views_route/$(DESIGN).lef: $(UNFILLED)/final/final.odb $(call stamp,views)
+	mkdir -p $(@D)
+	VIEW_DATABASE=$< VIEW_LIBERTY="$(SLOW_LIB_FILES)" VIEW_LEF_FILE=$@ $(VIEW) 2>&1 | tee $(@D)/lef.log
+
+$(BUILD)/views_route/$(DESIGN)_%.lib: $(UNFILLED)/final/final.odb $(UNFILLED)/final/%.spef $(VIEW_SDC)
+	mkdir -p $(@D)
+	VIEW_DATABASE=$< VIEW_LIBERTY="$(LIB_FILES_$*)" VIEW_PARASITICS=$(UNFILLED)/final/$*.spef VIEW_CORNER=$* \
 	  VIEW_LIBERTY_FILE=$@ $(VIEW) 2>&1 | tee $(@D)/$*.log
 
 # Early views from the clock tree stage, on placement parasitics

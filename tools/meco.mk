@@ -11,14 +11,15 @@ MECO_START ?= build/$(DESIGN)_eco/final/final.odb
 MECO_DIR     = $(abspath $(MECO_OUT))
 MECO_FLOW    = flow/meco
 MECO_COMMON  = $(ECO_FLOW)/common.tcl $(ECO_FLOW)/settings.mk $(COMMON)/scan.tcl $(COMMON)/spares.tcl \
-               $(COMMON)/timing_report.tcl $(DESIGN_CONFIG)
+               $(COMMON)/timing_report.tcl $(COMMON)/metal_fill.tcl $(DESIGN_CONFIG)
 MECO_RUN     = ECO_DIR=$(MECO_DIR) EXPORT_DIR=$(MECO_DIR) $(LAYOUT) -exit
 MECO_RESULTS = $(MECO_DIR)/orfs/results/$(PLATFORM)/$(DESIGN)/meco
 MECO_FINAL   = $(MECO_DIR)/final
 
-.PHONY: meco meco-route meco-finish meco-views
+.PHONY: meco meco-route meco-fill meco-finish meco-views
 meco:        meco-finish
 meco-route:  $(MECO_DIR)/2_route.odb
+meco-fill:   $(MECO_DIR)/3_fill.odb
 meco-finish: $(MECO_FINAL)/final.gds
 
 meco_stamp = $(MECO_DIR)/stamps/meco_$(1).sha256
@@ -32,7 +33,10 @@ endef
 
 $(eval $(call meco_stamp_rule,edit,$(MECO_START) $(MECO_FLOW)/edit.tcl $(MECO_COMMON)))
 $(eval $(call meco_stamp_rule,route,$(MECO_FLOW)/route.tcl $(MECO_COMMON)))
-$(eval $(call meco_stamp_rule,finish,$(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py $(DESIGN_CONFIG)))
+$(eval $(call meco_stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(MECO_FLOW)/fill.tcl \
+  flow/$(DESIGN)/fill.mk))
+$(eval $(call meco_stamp_rule,finish,$(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py $(COMMON)/gds_fill.py \
+  $(DESIGN_CONFIG)))
 $(eval $(call meco_stamp_rule,views,$(SDC_FILES) $(COMMON)/abstract.tcl))
 
 # ----------------------------------------------------------------------------
@@ -57,10 +61,15 @@ $(MECO_DIR)/2_route.odb: $(call meco_stamp,edit) $(call meco_stamp,route)
 	  for spare in $$shut; do echo "$$spare {no access past the held wiring, edit $$try}" >> $(MECO_DIR)/avoid.txt; done; \
 	done; echo "No route after $(MECO_TRIES) edits."; exit 1
 
+# The tiles that the route cleared get their fill again.
+$(MECO_DIR)/3_fill.odb: $(MECO_DIR)/2_route.odb $(call meco_stamp,fill)
+	FILL_START=$< FILL_RESULT=$@ FILL_TILES=$(MECO_DIR)/fill_tiles.txt FILL_REPORT=$(MECO_DIR)/fill.txt \
+	  FILL_WORK=$(MECO_DIR)/fill_rules $(LAYOUT) -exit $(MECO_FLOW)/fill.tcl 2>&1 | tee $(MECO_DIR)/3_fill.log
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
-# As for the tap-leakage ECO, the routed edit becomes the fill stage of a
+# As for the tap-leakage ECO, the filled edit becomes the fill stage of a
 # variant of the stock flow, whose final report extracts each corner and
 # whose stream merges the GDS.
 MECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
@@ -70,9 +79,9 @@ MECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 MECO_FINAL_OUTPUTS = $(MECO_FINAL)/final.def $(MECO_FINAL)/final.odb $(MECO_FINAL)/final.v \
                      $(MECO_FINAL)/stream.gds $(VIEW_CORNERS:%=$(MECO_FINAL)/%.spef)
 
-$(MECO_FINAL_OUTPUTS) &: $(MECO_DIR)/2_route.odb $(call meco_stamp,finish)
+$(MECO_FINAL_OUTPUTS) &: $(MECO_DIR)/3_fill.odb $(call meco_stamp,finish)
 	mkdir -p $(MECO_RESULTS) $(MECO_FINAL)
-	cp $(MECO_DIR)/2_route.odb $(MECO_RESULTS)/6_1_fill.odb
+	cp $(MECO_DIR)/3_fill.odb $(MECO_RESULTS)/6_1_fill.odb
 	cp $(MECO_DIR)/2_route.sdc $(MECO_RESULTS)/6_1_fill.sdc
 	$(MECO_ORFS) do-6_report do-gds
 	cp $(MECO_RESULTS)/6_final.odb $(MECO_FINAL)/final.odb
@@ -81,8 +90,7 @@ $(MECO_FINAL_OUTPUTS) &: $(MECO_DIR)/2_route.odb $(call meco_stamp,finish)
 	cp $(MECO_RESULTS)/6_final.def $(MECO_FINAL)/final.def
 
 $(MECO_FINAL)/final.gds: $(MECO_FINAL)/final.def
-	$(KLAYOUT) -zz -rd input=$(MECO_FINAL)/stream.gds -rd output=$@ -rd pin_datatype=$(GDS_PIN_DATATYPE) \
-	  -rd drawing_datatype=$(GDS_DRAWING_DATATYPE) -r $(COMMON)/gds_pins.py
+	$(call GDS_FINISH,$(MECO_FINAL)/stream.gds,$@)
 
 # ----------------------------------------------------------------------------
 # Timing views and abstract
