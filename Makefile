@@ -123,7 +123,7 @@ PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco eco-source
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
 
-ifneq ($(filter $(PROJECT_GOALS),$(MAKECMDGOALS)),)
+ifneq ($(filter $(PROJECT_GOALS) fill-checks-%,$(MAKECMDGOALS)),)
 
 .PHONY: $(PROJECT_GOALS)
 # The test command of CI. The top is checked early on its netlist with the
@@ -184,10 +184,33 @@ spare-map:
 # integrator may read instead.
 KIT_CELL_LIBERTY_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
+# Fill checks of each level: the final DEF against the layout without fill
+# (nothing but fill may differ), the fill drawn again in some tiles and in
+# all (the same shapes), and the partition's abstract (no TopMetal2). The
+# tops after the ECOs keep the base top's database.
+FILL_LAYERS          = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_BEFORE_branch       = build/branch/fill/before.def
+FILL_BEFORE_branch_eco   = build/branch_eco/fill_before.def
+FILL_BEFORE_branch_meco  = build/branch_meco/fill_before.def
+FILL_BEFORE_combiner     = build/combiner/fill/before.def
+FILL_BEFORE_combiner_eco = build/combiner/fill/before.def
+FILL_BEFORE_combiner_meco = build/combiner/fill/before.def
+FILL_REPEATED        = branch combiner branch_eco branch_meco
+
+fill-checks-%:
+	mkdir -p build/fillchecks/$*
+	$(PYTHON) scripts/def_compare.py $(FILL_BEFORE_$*) build/$*/final/final.def --require-fill \
+	  $(addprefix --fill-layer ,$(FILL_LAYERS)) --report build/fillchecks/$*/def_compare.txt
+	$(if $(filter $*,$(FILL_REPEATED)),$(MAKE) DESIGN=$(if $(filter branch%,$*),branch,combiner) \
+	  FILL_REPEAT_LEVEL=$* fill-repeat)
+	$(if $(filter branch%,$*),$(PYTHON) scripts/abstract_layers.py build/$*/views/branch.lef --macro branch \
+	  --forbid TopMetal2 --report build/fillchecks/$*/abstract_layers.txt)
+
 # The own checks of one pair of levels: $(call own_checks,BRANCH,COMBINER,SUFFIX)
 # Flat timing reads each level's netlist and parasitics from its whole
 # sign-off run, and the scan check the chain lengths from each layout's log.
 define own_checks
+	$(MAKE) fill-checks-$(1) fill-checks-$(2)
 	$(MAKE) -f tools/checks.mk checks CHECKS_OUT=build/checks$(3) \
 	  LOOP_SOURCES="build/$(1)/final/final.v build/$(2)/final/final.v" \
 	  RESET_SOURCES="build/$(1)/final/final.v build/$(2)/final/final.v" \
@@ -308,6 +331,16 @@ endef
 
 $(FINAL)/final.gds: $(FINAL)/stream.gds $(call stamp,finish)
 	$(call GDS_FINISH,$<,$@)
+
+# The metal fill of a finished layout drawn again, in some tiles and in all
+FILL_REPEAT_LEVEL ?= $(DESIGN)
+FILL_REPEAT_OUT    = build/fillchecks/$(FILL_REPEAT_LEVEL)
+
+.PHONY: fill-repeat
+fill-repeat:
+	mkdir -p $(FILL_REPEAT_OUT)
+	FILL_REPEAT_DATABASE=build/$(FILL_REPEAT_LEVEL)/final/final.odb FILL_REPEAT_REPORT=$(FILL_REPEAT_OUT)/fill_repeat.txt \
+	  FILL_WORK=$(FILL_REPEAT_OUT)/rules $(LAYOUT) -exit $(COMMON)/fill_repeat.tcl > $(FILL_REPEAT_OUT)/fill_repeat.log 2>&1
 
 # Timing views are written without driving cells on the inputs.
 $(VIEW_SDC): $(call stamp,views)

@@ -20,6 +20,7 @@ import klayout.db as db
 PITCH = 4.0          # lattice pitch, um
 ACTIV = 3.4          # Activ square, um (fill 1 to 5 um wide, 0.42 um apart)
 BAR = 1.0            # GatPoly bar width, um (fill 0.7 to 5 um wide)
+BAR_HIGH = 3.0       # and height, so that bars lie 1.0 um apart (0.8 um rule)
 BAR_EVERY = 4        # every fourth column holds a GatPoly bar
 KEEPOUT = 1.2        # from any cell's outline (Activ and GatPoly fill to
                      # GatPoly, Cont and NWell: 1.0 to 1.1 um)
@@ -73,7 +74,8 @@ for j in range(int(box.bottom * dbu // PITCH), int(box.top * dbu // PITCH) + 1):
         x = i * PITCH + offset
         if i % BAR_EVERY == BAR_EVERY - 1:
             bar_x = i * PITCH + (PITCH - BAR) / 2
-            bars.insert(db.Box(um(bar_x), um(y), um(bar_x + BAR), um(y + ACTIV)))
+            bar_y = j * PITCH + (PITCH - BAR_HIGH) / 2
+            bars.insert(db.Box(um(bar_x), um(bar_y), um(bar_x + BAR), um(bar_y + BAR_HIGH)))
         else:
             activ.insert(db.Box(um(x), um(y), um(x + ACTIV), um(y + ACTIV)))
 activ.merged_semantics = False

@@ -342,3 +342,36 @@ proc metal_fill::report { file } {
   puts $out [format "%-10s %10d %14.1f" total $total_count $total_area]
   close $out
 }
+
+# Tiles that each net's wires reach, one net a line, for a later step
+# that must know where a net ran before it was changed
+proc metal_fill::write_wire_tiles { file } {
+  set out [open $file w]
+  puts $out "# generated-by: flow/common/metal_fill.tcl, tiles of each net's wires"
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] == "NULL" } {
+      continue
+    }
+    set tiles {}
+    $shapes begin [$net getWire]
+    while { [$shapes next $shape] } {
+      lappend tiles {*}[tiles_of_box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    puts $out [list [$net getName] [lsort -unique $tiles]]
+  }
+  close $out
+}
+
+proc metal_fill::read_wire_tiles { file } {
+  set tiles [dict create]
+  set in [open $file]
+  while { [gets $in line] >= 0 } {
+    if { ![string match "#*" $line] } {
+      dict set tiles [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $in
+  return $tiles
+}

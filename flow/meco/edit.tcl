@@ -8,6 +8,10 @@ eco_load $::env(MECO_START)
 set block [ord::get_db_block]
 set fanout_limit $::env(ECO_MAX_FANOUT)
 write_snapshot $::eco_dir/start.txt
+
+# The route step clears the fill of the tiles where a changed net ran
+source [file join $::eco_flow ../common/metal_fill.tcl]
+metal_fill::write_wire_tiles $::eco_dir/start_wires.txt
 set log [open $::eco_dir/edits.txt w]
 puts $log "# generated-by: flow/meco/edit.tcl, spares used and connections made or broken"
 

@@ -17,6 +17,7 @@ while { [gets $in line] >= 0 } {
 close $in
 
 set removed [metal_fill::remove $tiles]
+write_def $::env(FILL_BEFORE_DEF)
 set start [clock milliseconds]
 set added [metal_fill::fill $tiles]
 utl::info FLW 1105 [format "Fill: %d tiles, %d old shapes removed, %d drawn in %.1f s." [llength $tiles] \

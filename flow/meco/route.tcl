@@ -51,8 +51,8 @@ set open [hold_wiring]
 # ----------------------------------------------------------------------------
 # Fill on the way
 # ----------------------------------------------------------------------------
-# The metal fill of every tile that a changed net's guides or cells reach
-# is removed ahead of the route. Tiles that its new wires reach beyond
+# The metal fill of every tile that a changed net's guides, cells or old
+# wires reach is removed ahead of the route. Tiles that its new wires reach beyond
 # those lose their fill after the route. The fill step draws the fill of
 # all of them again, and of no other tile.
 source [file join $::eco_flow ../common/metal_fill.tcl]
@@ -93,6 +93,13 @@ proc wire_tiles { names } {
 }
 
 set cleared [way_tiles $open]
+set start_wires [metal_fill::read_wire_tiles $::eco_dir/start_wires.txt]
+foreach name $open {
+  if { [dict exists $start_wires $name] } {
+    lappend cleared {*}[dict get $start_wires $name]
+  }
+}
+set cleared [lsort -unique $cleared]
 utl::info FLW 1025 "[metal_fill::remove $cleared] fill shapes removed from [llength $cleared] tiles on the\
   changed nets' way."
 
