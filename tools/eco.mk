@@ -81,6 +81,7 @@ $(ECO_DIR)/4_route.odb: $(ECO_DIR)/3_repair.odb $(call eco_stamp,route)
 # The whole partition is filled again, with the same tiles and rules.
 $(ECO_DIR)/5_fill.odb: $(ECO_DIR)/4_route.odb $(call eco_stamp,fill)
 	FILL_START=$< FILL_RESULT=$@ FILL_REPORT=$(ECO_DIR)/fill.txt FILL_WORK=$(ECO_DIR)/fill_rules \
+	  FILL_BEFORE_DEF=$(ECO_DIR)/fill_before.def \
 	  $(LAYOUT) -exit $(COMMON)/fill_stage.tcl 2>&1 | tee $(ECO_DIR)/5_fill.log
 
 # ----------------------------------------------------------------------------

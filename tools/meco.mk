@@ -64,6 +64,7 @@ $(MECO_DIR)/2_route.odb: $(call meco_stamp,edit) $(call meco_stamp,route)
 # The tiles that the route cleared get their fill again.
 $(MECO_DIR)/3_fill.odb: $(MECO_DIR)/2_route.odb $(call meco_stamp,fill)
 	FILL_START=$< FILL_RESULT=$@ FILL_TILES=$(MECO_DIR)/fill_tiles.txt FILL_REPORT=$(MECO_DIR)/fill.txt \
+	  FILL_BEFORE_DEF=$(MECO_DIR)/fill_before.def \
 	  FILL_WORK=$(MECO_DIR)/fill_rules $(LAYOUT) -exit $(MECO_FLOW)/fill.tcl 2>&1 | tee $(MECO_DIR)/3_fill.log
 
 # ----------------------------------------------------------------------------
