@@ -307,7 +307,8 @@ $(eval $(call stamp_rule,place,$(DESIGN_CONFIG) $(HELPERS) $(PRE_IO_PLACEMENT_TC
 $(eval $(call stamp_rule,cts,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL)))
 $(eval $(call stamp_rule,grt,$(DESIGN_CONFIG) $(HELPERS) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
 $(eval $(call stamp_rule,route,$(DESIGN_CONFIG) $(HELPERS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)))
-$(eval $(call stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(COMMON)/fill_stage.tcl flow/$(DESIGN)/fill.mk))
+$(eval $(call stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(COMMON)/fill_stage.tcl flow/$(DESIGN)/fill.mk \
+  $(SDC_FILES)))
 $(eval $(call stamp_rule,finish,$(DESIGN_CONFIG) $(HELPERS) $(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py \
   $(COMMON)/gds_fill.py))
 $(eval $(call stamp_rule,views,$(SDC_FILES) $(COMMON)/abstract.tcl))
@@ -332,14 +333,20 @@ endef
 $(FINAL)/final.gds: $(FINAL)/stream.gds $(call stamp,finish)
 	$(call GDS_FINISH,$<,$@)
 
-# The metal fill of a finished layout drawn again, in some tiles and in all
+# The metal fill of a finished layout drawn again, in some tiles and in all,
+# keeping the nets that its fill step kept clear
 FILL_REPEAT_LEVEL ?= $(DESIGN)
+FILL_CRITICAL_branch      = build/branch/fill/critical_nets.txt
+FILL_CRITICAL_combiner    = build/combiner/fill/critical_nets.txt
+FILL_CRITICAL_branch_eco  = build/branch_eco/fill_critical_nets.txt
+FILL_CRITICAL_branch_meco = build/branch_eco/fill_critical_nets.txt
 FILL_REPEAT_OUT    = build/fillchecks/$(FILL_REPEAT_LEVEL)
 
 .PHONY: fill-repeat
 fill-repeat:
 	mkdir -p $(FILL_REPEAT_OUT)
 	FILL_REPEAT_DATABASE=build/$(FILL_REPEAT_LEVEL)/final/final.odb FILL_REPEAT_REPORT=$(FILL_REPEAT_OUT)/fill_repeat.txt \
+	  FILL_CRITICAL_NETS=$(FILL_CRITICAL_$(FILL_REPEAT_LEVEL)) \
 	  FILL_WORK=$(FILL_REPEAT_OUT)/rules $(LAYOUT) -exit $(COMMON)/fill_repeat.tcl > $(FILL_REPEAT_OUT)/fill_repeat.log 2>&1
 
 # Timing views are written without driving cells on the inputs.

@@ -95,13 +95,32 @@ def pick_level(root, level, folder, chosen, corners):
     }
 
 
+def own_spef(root, level, folder, spef_folder, corners):
+    """A level's netlist from its final folder with the SPEF of each corner from spef_folder."""
+    final = root / folder / "final"
+    spefs = Path(spef_folder)
+    return {
+        "level": level,
+        "folder": folder,
+        "source": str(spefs),
+        "note": f"SPEF from {spef_folder}, netlist from {final.relative_to(root)}",
+        "report": "",
+        "netlist": str(final / "final.v"),
+        "spef": {corner: str(spefs / f"{corner}.spef") for corner in corners},
+    }
+
+
 def command_sources(arguments):
     root = Path(arguments.root).resolve()
     corners = pairs(arguments.corner)
     runs = pairs(arguments.run)
+    spefs = pairs(arguments.spef)
     levels = []
     for level, folder in pairs(arguments.level).items():
-        levels.append(pick_level(root, level, folder, runs.get(level, ""), corners))
+        if level in spefs:
+            levels.append(own_spef(root, level, folder, spefs[level], corners))
+        else:
+            levels.append(pick_level(root, level, folder, runs.get(level, ""), corners))
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -186,6 +205,36 @@ def reason(log):
     return f"see {log}"
 
 
+def read_limits(session, mode, corner, problems):
+    """The worst slew and capacitance rows of a session's limits report."""
+    status_path = session / "limits.status"
+    status = status_path.read_text().strip() if status_path.is_file() else "missing"
+    report = session / "limits.rpt"
+    if status != "0" or not report.is_file():
+        problems.append(f"{mode} {corner}: limits session ended with {status}, {reason(session / 'limits.log')}")
+        return []
+    worst = {}
+    check = None
+    for line in report.read_text().splitlines():
+        fields = line.split()
+        if line.startswith("max slew"):
+            check = "slew"
+        elif line.startswith("max capacitance"):
+            check = "capacitance"
+        elif check and check not in worst and len(fields) >= 4 and number(fields[3]) is not None:
+            worst[check] = [text(number(fields[3]), 4), text(number(fields[1]), 4), fields[0]]
+    rows = []
+    for check in ("slew", "capacitance"):
+        if check not in worst:
+            problems.append(f"{mode} {corner}: no {check} limit was checked")
+            continue
+        slack, limit, pin = worst[check]
+        if number(slack) < 0:
+            problems.append(f"{mode} {corner}: {check} slack {slack} at {pin}")
+        rows.append([mode, corner, check, slack, limit, pin])
+    return rows
+
+
 def worst_of(checks, instances):
     if not checks:
         return None
@@ -231,6 +280,8 @@ def command_summary(arguments):
     lines.append("")
 
     table = []
+    limit_rows = []
+    worst_rows = []
     clocks = []
     worst = []
     loops = []
@@ -240,6 +291,10 @@ def command_summary(arguments):
         for corner in arguments.corners:
             session = out / f"{mode}_{corner}"
             signoff_corner = corners[corner]
+            if arguments.limits:
+                rows = read_limits(session, mode, corner, problems)
+                limit_rows.extend(rows)
+                worst_rows.extend(row[:4] for row in rows)
             status = {}
             for step in ("ports", "flat"):
                 status_path = session / f"{step}.status"
@@ -271,6 +326,7 @@ def command_summary(arguments):
                     problems.append(f"{mode} {corner}: no {side} slack was reported")
                 elif flat < 0:
                     problems.append(f"{mode} {corner}: {side} slack {flat:.3f} ns")
+                worst_rows.append([mode, corner, side, text(flat, 4)])
                 table.append([mode, corner, side, text(flat), text(number(views.get(key, [None])[0])),
                               text(figure(reports.get("combiner"), mode, signoff_corner, signoff_key)),
                               text(figure(reports.get("branch"), mode, signoff_corner, signoff_key)),
@@ -300,6 +356,15 @@ def command_summary(arguments):
     for row in [header] + table:
         lines.append("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
     lines.append("")
+
+    if arguments.limits:
+        lines.append("Worst slew (ns) and capacitance (pF) slack against the Liberty and SDC limits")
+        header = ["mode", "corner", "check", "slack", "limit", "pin"]
+        widths = [max(len(row[index]) for row in [header] + limit_rows) for index in range(len(header))]
+        for row in [header] + limit_rows:
+            lines.append("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
+        lines.append("")
+    (out / "worst.tsv").write_text("".join("\t".join(row) + "\n" for row in worst_rows))
 
     lines.append(f"Clock arrival (ns) at register and macro clock pins, {arguments.modes[0]} mode: insertion delay and spread by level")
     header = ["corner", "clock", "level", "pins", "min", "max", "mean", "spread"]
@@ -362,6 +427,9 @@ def command_summary(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--spef", action="append", default=[],
+                        help="LEVEL=FOLDER, a folder of CORNER.spef files to use with the level's final netlist")
+    parser.add_argument("--limits", action="store_true", help="require each session's slew and capacitance checks")
     commands = parser.add_subparsers(dest="command", required=True)
 
     sources = commands.add_parser("sources")

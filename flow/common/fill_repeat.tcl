@@ -142,6 +142,7 @@ proc fill_repeat::run { } {
   variable failures
   read_db $::env(FILL_REPEAT_DATABASE)
   metal_fill::read_rules $::env(FILL_RULES)
+  metal_fill::read_critical $::env(FILL_CRITICAL_NETS)
   set block [ord::get_db_block]
   set reference [shapes]
   if { [llength $reference] == 0 } {

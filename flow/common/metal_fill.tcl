@@ -29,12 +29,14 @@
 #   FILL_PIN_DEPTH_UM   depth of a pin's keep-out into the core
 #   FILL_PARTITIONS     masters of the partitions (at the top)
 #   FILL_CLOCK_AROUND   layers above and below a clock wire kept clear
+#   FILL_CRITICAL_*     critical nets kept clear as clock wires (see below)
 #   SPARE_PREFIX        name prefix of the spare cells
 
 namespace eval metal_fill {
   variable rules {}
   variable groups {}
   variable keepout_net NULL
+  variable critical {}
 }
 
 # Reads the rules file: the filled layers, and for each its spacing to
@@ -254,8 +256,36 @@ proc metal_fill::add_keepouts { } {
       }
     }
   }
+  # Critical nets, as the clock wires
+  variable critical
+  set around $::env(FILL_CRITICAL_AROUND)
+  dict set counts critical 0
+  foreach name $critical {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while { [$shapes next $shape] } {
+      if { [$shape isVia] } {
+        continue
+      }
+      set level [layer_index [$shape getTechLayer]]
+      for { set near [expr { $level - $around }] } { $near <= $level + $around } { incr near } {
+        set layer [routing_layer $near]
+        if { $layer == "NULL" || ![dict exists $rules [$layer getName]] } {
+          continue
+        }
+        set grow [dbu [lindex [dict get $rules [$layer getName]] 1]]
+        dict incr counts critical [keepout_box $swire $layer \
+          [expr { [$shape xMin] - $grow }] [expr { [$shape yMin] - $grow }] \
+          [expr { [$shape xMax] + $grow }] [expr { [$shape yMax] + $grow }]]
+      }
+    }
+  }
   utl::info FLW 1102 "Fill keep-outs: [dict get $counts macro] macro, [dict get $counts pin] pin,\
-    [dict get $counts spare] spare and [dict get $counts clock] clock shapes."
+    [dict get $counts spare] spare, [dict get $counts clock] clock and [dict get $counts critical]\
+    critical-net shapes."
 }
 
 proc metal_fill::remove_keepouts { } {
@@ -374,4 +404,76 @@ proc metal_fill::read_wire_tiles { file } {
   }
   close $in
   return $tiles
+}
+
+# ----------------------------------------------------------------------------
+# Critical nets
+# ----------------------------------------------------------------------------
+# Fill slows every net beside it, and the router's extraction of grounded
+# fill took 0.22 ns from the partition's worst path with the kit's Liberty,
+# which had 0.10 ns. The nets of every path within FILL_CRITICAL_SLACK_NS
+# of the clock at the slow corner, under the flow's constraints with their
+# margin for that Liberty, and every net of more than FILL_CRITICAL_CAP_PF
+# (near the 0.3 pF limit of the larger buffers) get the keep-out of a clock
+# wire. They are found once, on the layout without fill, and written to a
+# file that a later refill reads, so that the same tiles get the same fill.
+proc metal_fill::find_critical { file } {
+  variable critical
+  foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty $library
+  }
+  set spef [file join $::env(FILL_WORK) slow.spef]
+  extract_parasitics -ext_model_file $::env(FILL_RCX_RULES)
+  write_spef $spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  set out [open $spef w]
+  puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::env(FILL_SLOW_CAPACITANCE_SCALE) PF"]
+  close $out
+  unset text
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+
+  set nets [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+               -slack_max $::env(FILL_CRITICAL_SLACK_NS)]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if { $net != "" } {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set timed [dict size $nets]
+
+  foreach net [get_nets *] {
+    if { [get_property $net capacitance] > $::env(FILL_CRITICAL_CAP_PF) } {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set critical [lsort [dict keys $nets]]
+  set out [open $file w]
+  puts $out "# generated-by: flow/common/metal_fill.tcl, nets kept clear of fill"
+  foreach name $critical {
+    puts $out $name
+  }
+  close $out
+  utl::info FLW 1107 "Critical nets: [llength $paths] paths within $::env(FILL_CRITICAL_SLACK_NS) ns give $timed nets,\
+    [expr { [llength $critical] - $timed }] more over $::env(FILL_CRITICAL_CAP_PF) pF."
+}
+
+proc metal_fill::read_critical { file } {
+  variable critical
+  set critical {}
+  set in [open $file]
+  while { [gets $in line] >= 0 } {
+    if { ![string match "#*" $line] && $line != "" } {
+      lappend critical $line
+    }
+  }
+  close $in
 }

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] ../common/metal_fill.tcl]
 
 read_db $::env(FILL_START)
 metal_fill::read_rules $::env(FILL_RULES)
+metal_fill::read_critical $::env(FILL_CRITICAL_NETS)
 
 set tiles {}
 set in [open $::env(FILL_TILES)]
