@@ -52,7 +52,7 @@ $(eval $(call eco_stamp_rule,repair,$(ECO_FLOW)/repair.tcl $(ECO_COMMON) $(SDC_F
   $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)))
 $(eval $(call eco_stamp_rule,route,$(ECO_FLOW)/route.tcl $(ECO_COMMON) $(COMMON)/fill.tcl))
 $(eval $(call eco_stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(COMMON)/fill_stage.tcl \
-  flow/$(DESIGN)/fill.mk))
+  flow/$(DESIGN)/fill.mk $(SDC_FILES)))
 $(eval $(call eco_stamp_rule,finish,$(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py $(COMMON)/gds_fill.py \
   $(DESIGN_CONFIG)))
 
@@ -81,7 +81,7 @@ $(ECO_DIR)/4_route.odb: $(ECO_DIR)/3_repair.odb $(call eco_stamp,route)
 # The whole partition is filled again, with the same tiles and rules.
 $(ECO_DIR)/5_fill.odb: $(ECO_DIR)/4_route.odb $(call eco_stamp,fill)
 	FILL_START=$< FILL_RESULT=$@ FILL_REPORT=$(ECO_DIR)/fill.txt FILL_WORK=$(ECO_DIR)/fill_rules \
-	  FILL_BEFORE_DEF=$(ECO_DIR)/fill_before.def \
+	  FILL_BEFORE_DEF=$(ECO_DIR)/fill_before.def FILL_CRITICAL_NETS=$(ECO_DIR)/fill_critical_nets.txt \
 	  $(LAYOUT) -exit $(COMMON)/fill_stage.tcl 2>&1 | tee $(ECO_DIR)/5_fill.log
 
 # ----------------------------------------------------------------------------

@@ -67,7 +67,7 @@ $(BUILD)/route/routed.def: $(BUILD)/grt/timing.txt $(call stamp,route)
 $(BUILD)/fill/fill.odb: $(BUILD)/route/routed.def $(call stamp,fill)
 	mkdir -p $(@D)
 	FILL_START=$(ORFS_RESULTS)/5_route.odb FILL_RESULT=$@ FILL_REPORT=$(@D)/fill.txt FILL_WORK=$(@D)/rules \
-	  FILL_BEFORE_DEF=$(@D)/before.def \
+	  FILL_BEFORE_DEF=$(@D)/before.def FILL_CRITICAL_NETS=$(@D)/critical_nets.txt \
 	  $(LAYOUT) -exit $(COMMON)/fill_stage.tcl 2>&1 | tee $(@D)/fill.log
 
 # The finish stage writes every final file at once.

@@ -7,6 +7,8 @@
 # its own database, from which the next step starts.
 MECO_OUT   ?= build/$(DESIGN)_meco
 MECO_START ?= build/$(DESIGN)_eco/final/final.odb
+# The refill keeps the nets that the start's fill kept clear.
+MECO_CRITICAL ?= build/$(DESIGN)_eco/fill_critical_nets.txt
 
 MECO_DIR     = $(abspath $(MECO_OUT))
 MECO_FLOW    = flow/meco
@@ -34,7 +36,7 @@ endef
 $(eval $(call meco_stamp_rule,edit,$(MECO_START) $(MECO_FLOW)/edit.tcl $(MECO_COMMON)))
 $(eval $(call meco_stamp_rule,route,$(MECO_FLOW)/route.tcl $(MECO_COMMON)))
 $(eval $(call meco_stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(MECO_FLOW)/fill.tcl \
-  flow/$(DESIGN)/fill.mk))
+  flow/$(DESIGN)/fill.mk $(MECO_CRITICAL)))
 $(eval $(call meco_stamp_rule,finish,$(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py $(COMMON)/gds_fill.py \
   $(DESIGN_CONFIG)))
 $(eval $(call meco_stamp_rule,views,$(SDC_FILES) $(COMMON)/abstract.tcl))
@@ -64,7 +66,7 @@ $(MECO_DIR)/2_route.odb: $(call meco_stamp,edit) $(call meco_stamp,route)
 # The tiles that the route cleared get their fill again.
 $(MECO_DIR)/3_fill.odb: $(MECO_DIR)/2_route.odb $(call meco_stamp,fill)
 	FILL_START=$< FILL_RESULT=$@ FILL_TILES=$(MECO_DIR)/fill_tiles.txt FILL_REPORT=$(MECO_DIR)/fill.txt \
-	  FILL_BEFORE_DEF=$(MECO_DIR)/fill_before.def \
+	  FILL_BEFORE_DEF=$(MECO_DIR)/fill_before.def FILL_CRITICAL_NETS=$(MECO_CRITICAL) \
 	  FILL_WORK=$(MECO_DIR)/fill_rules $(LAYOUT) -exit $(MECO_FLOW)/fill.tcl 2>&1 | tee $(MECO_DIR)/3_fill.log
 
 # ----------------------------------------------------------------------------
