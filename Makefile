@@ -145,9 +145,10 @@ ci:
 
 # Every level from a clean checkout to GDS, before and after each ECO, each
 # with its whole sign-off run at the release bars, then the project's own
-# checks on the final netlists of each, the hand-off views and both ECOs'
-# equivalence chains. The second chain runs even when the first ends without
-# an answer, and the target fails with the status of the last that failed.
+# checks on the final netlists of each, the hand-off views, flat timing and
+# power with the fill, which sign-off's extraction leaves out, and both
+# ECOs' equivalence chains. The last four run even when one before fails,
+# and the target fails with the status of the last that failed.
 SIGNOFF_FLAGS ?= --release
 
 signoff:
@@ -163,7 +164,10 @@ signoff:
 	signoff run signoff/combiner_meco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-meco
 	$(MAKE) handoff
-	status=0; $(MAKE) eco-equivalence || status=$$?; $(MAKE) meco-equivalence || status=$$?; exit $$status
+	status=0; \
+	$(MAKE) -f tools/flat_fill.mk -j3 flat-fill || status=$$?; \
+	$(MAKE) -f tools/fill_power.mk fill-power || status=$$?; \
+	$(MAKE) eco-equivalence || status=$$?; $(MAKE) meco-equivalence || status=$$?; exit $$status
 
 # Spare map of the integration notes, from the final layouts of the
 # metal-only ECO's partition and of the top

@@ -556,3 +556,105 @@ work added the three after them.
        cost of longer new nets.
      - Run 14; listed in README section 4.
 
+
+8 Release 1.3 review
+====================
+
+Release 1.3 adds metal and active fill to both levels and changes nothing
+else (specification, section 13). Its plan was reviewed before the work, by
+reading, and the cases D1 to D5 were raised then. The work added D6 to D9.
+The cases are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top's Metal1 is 25.78% of its area, and the row-free area cannot
+       hold the missing 348,000 um2. The platform's example fill asks for
+       Metal1 shapes that need 4 um between the rails, which leave 3.34 um,
+       so the locked density check fails at all three tops.
+     - Serious
+     - Each level has its own fill rules from the kit's (fill 0.42 um from
+       wires, 1 to 5 um wide), with Metal1 shapes 2 um high that fit
+       between the rails over filler cells. With the partitions filled to
+       45% on Metal1, the merged top reaches 38.6% without Metal1 fill of
+       its own, so the top draws none.
+     - The density tables of runs 17 and 18 (the kit's deck on both
+       levels); sign-off's density check at the three tops.
+   * - D2
+     - Sign-off's extraction leaves fill out, so its slack, slew,
+       capacitance and power describe the unfilled block, and grounded
+       fill alone does not bound hold.
+     - Moderate
+     - Sign-off's parasitics of the filled partition equal the unfilled
+       ones (run 17, section 6). Flat timing runs on four extractions of
+       the router's extractor: the fill left out, as the extractor draws
+       it, tied to ground, and floating, reduced node by node
+       (``scripts/fill_parasitics.tcl``), each with both Liberty copies.
+       The fill keeps clear of the nets of paths within 0.45 ns (D6).
+     - ``tools/flat_fill.mk`` at the three pairs (run 18).
+   * - D3
+     - The top's own logic has 0.10 mW of room, and fill lies beside every
+       wire of its clock tree and data paths.
+     - Serious
+     - Clock wires keep twice the spacing to fill on their layer, and at
+       the top no fill lies on the layer above or below them. The top's
+       fill keeps 0.7 to 1.0 um from wires and lies sparser than the
+       partition's. Port nets of both levels keep clear of fill (D7).
+     - The power trials of run 17 (the rise fell from +0.335 to +0.069 mW)
+       and ``tools/fill_power.mk`` at all six levels (run 18).
+   * - D4
+     - The fill command does not treat fill already there as an obstacle,
+       so a refill of a filled layout can merge shapes over 5 um.
+     - Moderate
+     - Fill is drawn in fixed tiles, each shrunk by half its group's fill
+       spacing. The tap-leakage ECO removes all fill first and draws it
+       again, and the metal-only ECO clears and refills whole tiles.
+     - ``flow/common/fill_repeat.tcl`` (the same fill after a refill of
+       some tiles and of all), seen to fail on a moved shape and on other
+       rules; sign-off's DRC at all six levels.
+   * - D5
+     - TopMetal2 fill in the partition would put a TopMetal2 obstruction
+       into its abstract, under the top's straps.
+     - Moderate
+     - The partition's rules hold no TopMetal2.
+     - ``scripts/abstract_layers.py`` on every partition abstract, seen to
+       fail on an abstract with a TopMetal2 obstruction; sign-off's
+       routing check at the tops.
+   * - D6
+     - With the fill as first drawn, flat setup with the kit's Liberty fell
+       from +0.10 ns to -0.02 ns (as drawn), -0.12 ns (grounded) and
+       -0.10 ns (floating), on the FIR's tap paths in the partition.
+     - Serious
+     - The fill stage times the layout without fill under the flow's
+       constraints and keeps the nets of every path within 0.45 ns, and
+       every net over 0.2 pF, clear of fill as clock wires. The list is
+       written once and read by every refill, so the same tiles get the
+       same fill.
+     - ``tools/flat_fill.mk`` at the three pairs (run 18).
+   * - D7
+     - Partition fill beside the port nets raised the partition's input
+       capacitance from 3.66 to 4.30 pF, and sign-off then gave the top's
+       own logic 0.095 mW more through the partition's views.
+     - Serious
+     - The nets of every signal port keep clear of fill.
+     - The partition's views (3.75 pF) and the top's power (run 18).
+   * - D8
+     - The metal-only ECO cleared the tiles of its nets' guides and cells,
+       not those where a changed net's old wire ran, so its fill differed
+       from a full refill in two tiles.
+     - Moderate
+     - The edit step records the tiles of every net's wires, and the route
+       step also clears those of the changed nets.
+     - ``flow/common/fill_repeat.tcl`` on ``branch_meco``.
+   * - D9
+     - GatPoly fill bars 0.6 um apart broke GFil.c (0.8 um) at 26 places.
+     - Low
+     - The bars are 1.0 um apart.
+     - Sign-off's DRC at ``branch``.

@@ -9,7 +9,8 @@ export FILL_PARTITIONS   =
 export FILL_CLOCK_AROUND = 0
 
 # Nets of paths within this slack at the slow corner, under the flow's
-# constraints, and nets over this capacitance are kept clear as clock wires.
+# constraints, nets over this capacitance and port nets are kept clear as
+# clock wires.
 export FILL_CRITICAL_SLACK_NS  = 0.45
 export FILL_CRITICAL_CAP_PF    = 0.2
 export FILL_CRITICAL_AROUND    = 1

@@ -148,6 +148,18 @@ proc metal_fill::routing_layer { level } {
   return NULL
 }
 
+# A wire's keep-out is widened by its own layer's spacing to fill, on the
+# layers above and below too, so that fill there keeps that spacing and its
+# own beyond the wire's edge. TopMetal1's 3 um would take a band of 12 um
+# above every Metal5 wire.
+proc metal_fill::wire_spacing { layer } {
+  variable rules
+  if { [dict exists $rules [$layer getName]] } {
+    return [dbu [lindex [dict get $rules [$layer getName]] 1]]
+  }
+  return [dbu [lindex [dict get $rules Metal2] 1]]
+}
+
 proc metal_fill::keepout_box { swire layer x0 y0 x1 y1 } {
   variable rules
   if { $layer == "NULL" || ![dict exists $rules [$layer getName]] } {
@@ -244,12 +256,12 @@ proc metal_fill::add_keepouts { } {
         continue
       }
       set level [layer_index [$shape getTechLayer]]
+      set grow [wire_spacing [$shape getTechLayer]]
       for { set near [expr { $level - $around }] } { $near <= $level + $around } { incr near } {
         set layer [routing_layer $near]
         if { $layer == "NULL" || ![dict exists $rules [$layer getName]] } {
           continue
         }
-        set grow [dbu [lindex [dict get $rules [$layer getName]] 1]]
         dict incr counts clock [keepout_box $swire $layer \
           [expr { [$shape xMin] - $grow }] [expr { [$shape yMin] - $grow }] \
           [expr { [$shape xMax] + $grow }] [expr { [$shape yMax] + $grow }]]
@@ -260,7 +272,8 @@ proc metal_fill::add_keepouts { } {
   variable critical
   set around $::env(FILL_CRITICAL_AROUND)
   dict set counts critical 0
-  foreach name $critical {
+  foreach entry $critical {
+    lassign $entry name kind
     set net [$block findNet $name]
     if { $net == "NULL" || [$net getWire] == "NULL" } {
       continue
@@ -271,12 +284,13 @@ proc metal_fill::add_keepouts { } {
         continue
       }
       set level [layer_index [$shape getTechLayer]]
+      set grow [wire_spacing [$shape getTechLayer]]
       for { set near [expr { $level - $around }] } { $near <= $level + $around } { incr near } {
         set layer [routing_layer $near]
-        if { $layer == "NULL" || ![dict exists $rules [$layer getName]] } {
+        if { $layer == "NULL" || ![dict exists $rules [$layer getName]] ||
+             ($near != $level && $kind != "timing" && [string match "Top*" [$layer getName]]) } {
           continue
         }
-        set grow [dbu [lindex [dict get $rules [$layer getName]] 1]]
         dict incr counts critical [keepout_box $swire $layer \
           [expr { [$shape xMin] - $grow }] [expr { [$shape yMin] - $grow }] \
           [expr { [$shape xMax] + $grow }] [expr { [$shape yMax] + $grow }]]
@@ -413,10 +427,13 @@ proc metal_fill::read_wire_tiles { file } {
 # fill took 0.22 ns from the partition's worst path with the kit's Liberty,
 # which had 0.10 ns. The nets of every path within FILL_CRITICAL_SLACK_NS
 # of the clock at the slow corner, under the flow's constraints with their
-# margin for that Liberty, and every net of more than FILL_CRITICAL_CAP_PF
-# (near the 0.3 pF limit of the larger buffers) get the keep-out of a clock
-# wire. They are found once, on the layout without fill, and written to a
-# file that a later refill reads, so that the same tiles get the same fill.
+# margin for that Liberty, every net of more than FILL_CRITICAL_CAP_PF
+# (near the 0.3 pF limit of the larger buffers), and every net of a signal
+# port, whose capacitance the level above drives, get the keep-out of a
+# clock wire, and the nets of timing paths keep TopMetal1 clear above
+# Metal5 too. They are found once, on the layout without fill, and written
+# to a file that a later refill reads, so that the same tiles get the same
+# fill.
 proc metal_fill::find_critical { file } {
   variable critical
   foreach library $::env(SLOW_LIB_FILES) {
@@ -444,26 +461,40 @@ proc metal_fill::find_critical { file } {
     foreach point [get_property $path points] {
       set net [get_nets -quiet -of_objects [get_property $point pin]]
       if { $net != "" } {
-        dict set nets [get_full_name $net] 1
+        dict set nets [get_full_name $net] timing
       }
     }
   }
   set timed [dict size $nets]
 
   foreach net [get_nets *] {
-    if { [get_property $net capacitance] > $::env(FILL_CRITICAL_CAP_PF) } {
-      dict set nets [get_full_name $net] 1
+    if { [get_property $net capacitance] > $::env(FILL_CRITICAL_CAP_PF) &&
+         ![dict exists $nets [get_full_name $net]] } {
+      dict set nets [get_full_name $net] load
     }
   }
-  set critical [lsort [dict keys $nets]]
+  set loaded [expr { [dict size $nets] - $timed }]
+
+  # Port nets, whose load the level above drives
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net != "NULL" && [$bterm getSigType] ni { POWER GROUND } && ![dict exists $nets [$net getName]] } {
+      dict set nets [$net getName] port
+    }
+  }
+  set critical {}
+  foreach name [lsort [dict keys $nets]] {
+    lappend critical [list $name [dict get $nets $name]]
+  }
   set out [open $file w]
-  puts $out "# generated-by: flow/common/metal_fill.tcl, nets kept clear of fill"
-  foreach name $critical {
-    puts $out $name
+  puts $out "# generated-by: flow/common/metal_fill.tcl, nets kept clear of fill, and why"
+  foreach entry $critical {
+    puts $out $entry
   }
   close $out
   utl::info FLW 1107 "Critical nets: [llength $paths] paths within $::env(FILL_CRITICAL_SLACK_NS) ns give $timed nets,\
-    [expr { [llength $critical] - $timed }] more over $::env(FILL_CRITICAL_CAP_PF) pF."
+    $loaded more are over $::env(FILL_CRITICAL_CAP_PF) pF, [expr { [llength $critical] - $timed - $loaded }] more\
+    reach a port."
 }
 
 proc metal_fill::read_critical { file } {
@@ -471,7 +502,7 @@ proc metal_fill::read_critical { file } {
   set critical {}
   set in [open $file]
   while { [gets $in line] >= 0 } {
-    if { ![string match "#*" $line] && $line != "" } {
+    if { ![string match "#*" $line] && [llength $line] == 2 } {
       lappend critical $line
     }
   }
