@@ -377,6 +377,15 @@ spares-picture:
 	  LEF_FILES="$(LEF_FILES)" SPARES_IN_USE="$(if $(SPARE_PICTURE_EDITS),$$(awk '$$1 == "use" { print $$2 }' $(SPARE_PICTURE_EDITS)))" \
 	  $(OPENROAD) -gui -no_init $(COMMON)/spares_picture.tcl
 
+# Close view of the metal fill beside the clock wires and a spare group
+FILL_PICTURE_GROUP ?= spare_10
+
+.PHONY: fill-picture
+fill-picture:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL)/final.def IMAGE_FILE=$(FINAL)/fill.png IMAGE_WIDTH=800 \
+	  IMAGE_MARGIN_UM=12 SPARE_GROUP=$(FILL_PICTURE_GROUP) LEF_FILES="$(LEF_FILES)" \
+	  $(OPENROAD) -gui -no_init $(COMMON)/fill_picture.tcl
+
 # The picture in the README, from the stream
 $(FINAL)/layout.png: $(FINAL)/final.gds $(COMMON)/gds_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd gds=$< -rd out=$@ -rd width=1000 -rd height=500 \

@@ -96,6 +96,13 @@ states it for each port, with the mean clock arrival at the partition's
 registers that it assumes at each corner. The SRAM's timing comes from the
 kit's Liberty views of the macro, which are taken as given.
 
+The views carry the fill. The GDS holds the metal, Activ and GatPoly fill,
+the DEF and database the metal fill, and the SPEF and Liberty views come
+from the router's extraction with the metal fill as it draws it. Sign-off's
+own extraction leaves the fill out, so its figures describe the unfilled
+block; the margins with the fill tied to ground or floating are those of
+the project's flat timing (README, section 1).
+
 6 ECOs and spare cells
 ======================
 
@@ -129,10 +136,16 @@ this order.
    scan chain behind a flop of its own clock leaf, and its clock pin joins
    a leaf of that tree with a load pin to spare.
 #. The route step (``flow/meco/route.tcl``) holds every net whose pins did
-   not change as fixed wiring and routes only the changed nets. A spare
-   whose pin the held wiring shuts in is set aside, and the edit is made
-   again without it. A new net that breaks the antenna rule takes a spare
-   diode.
+   not change as fixed wiring and routes only the changed nets. Ahead of
+   the route it removes the metal fill of every 50 um tile that a changed
+   net's guides, cells or old wires reach, and after it the fill of any
+   further tile that the new wires reach. A spare whose pin the held wiring
+   shuts in is set aside, and the edit is made again without it. A new net
+   that breaks the antenna rule takes a spare diode.
+#. The fill step (``flow/meco/fill.tcl``) draws the metal fill of those
+   tiles again, with the partition's rules and the list of nets that the
+   start's fill kept clear, and of no other tile. Activ and GatPoly fill
+   follow the cells, so they do not change.
 #. The stock flow's final report and stream steps extract the parasitics
    and merge the GDS, and the timing views are written one corner a
    session.
@@ -182,12 +195,15 @@ layouts of the release run.
   of ``combiner`` the frozen one.
 * The spare cells (section 6.3), which must not be removed, moved or used
   by fill or by a repair of the chip.
-* Fill: the streams carry no metal or active fill, and fail the kit's
-  density minimums as delivered (Metal1 to Metal5 between 8% and 28%
-  against 35%, TopMetal1 about 6% against 25%, the top's Activ 33% against
-  35%; run 16, section 7). The chip's fill step must bring every layer
-  within the kit's density rules over the block, around the spare cells
-  and without shorting the held wiring.
+* Fill: the block is filled and meets the kit's density rules as
+  delivered. Both levels carry metal fill on Metal1 to Metal5 and
+  TopMetal1 (the top no Metal1 fill of its own) in their databases and
+  streams, and Activ and GatPoly fill in the stream alone; the top's
+  TopMetal2 grid needs none. The chip's fill must keep out of the block's
+  outline on every layer up to TopMetal1, and may fill TopMetal2 over it
+  only where the top's grid leaves room at its own spacing rules. A change
+  inside the block refills the tiles that it reaches with the block's own
+  fill step (section 6.2).
 
 8 Signed-off layouts
 ====================
