@@ -263,3 +263,19 @@ exist at that stage.
      - 0
      - combiner 417,974
      - ``16-release-1.2.1.rst``
+   * - 17
+     - all six
+     - 3e41704 to 33d73c8
+     - Metal fill in fixed tiles and Activ and GatPoly fill in the stream;
+       density trials with the kit's deck, the top's fill tuned against its
+       own power, critical and port nets kept clear of fill after flat
+       timing with the kit's Liberty failed on the first fill; sign-off of
+       ``branch`` and ``combiner`` with the fill in the working checkout
+       (SIGNOFF PASS, density passing at the top)
+     - branch +0.353, combiner +0.524 (sign-off, fill left out)
+     - 0
+     - branch +0.064, combiner +0.101
+     - -
+     - 0
+     - as run 16
+     - ``17-fill.rst``
