@@ -85,7 +85,11 @@ bars = bars.inside(free)
 
 top.shapes(layout.layer(*ACTIV_FILL)).insert(activ)
 top.shapes(layout.layer(*GATPOLY_FILL)).insert(bars)
-layout.write(output)
+
+# No timestamps, so an unchanged layout streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 
 summary = "%s: %d Activ fill shapes (%.1f um2), %d GatPoly fill shapes (%.1f um2)" % (
     top.name, activ.count(), activ.area() * dbu * dbu, bars.count(), bars.area() * dbu * dbu)
