@@ -193,8 +193,9 @@ x = 600.48 um). The edit step now records the tiles of every net's wires
 before it changes anything, and the route step clears those of the changed
 nets too (61 tiles).
 
-Routed again on the filled base, 15 of the metal-only ECO's 28 changed nets
-take other paths than in release 1.2. The cells, their places and every
+Routed again on the filled base, some of the metal-only ECO's 28 changed
+nets take other paths than in release 1.2 (15 in a build before the refill
+fix, 14 in run 18). The cells, their places and every
 net's connections are those of run 16, so the spares in use are the same.
 
 8 Run times
