@@ -209,22 +209,19 @@ layouts of the release run.
 ====================
 
 The layouts that were signed off are listed in the following table. Release
-1.2 rebuilt both levels with spare groups in their base and recovered power
-in the top, with outline, pins and SRAM placement kept, and added the
-metal-only ECO. Run 14 built them in the working checkout, and run 15 rebuilt
-all six from a fresh clone of release 1.2 with the same DEF and GDS files.
-Release 1.2.1 sizes the top's clock buffers to their load and keeps the
-partitions of release 1.2; run 16 rebuilt all six from a fresh clone of it.
-The layouts of releases 1.0 to 1.2 (runs 08 to 15) are replaced by these,
-and views of different releases must not be mixed.
+1.3 adds metal, Activ and GatPoly fill to the layouts of release 1.2.1 and
+makes the metal-only ECO again on the filled base; cells, placement, pins
+and spares are those of release 1.2.1. Run 18 rebuilt all six from a fresh
+clone of it. The layouts of releases 1.0 to 1.2.1 (runs 08 to 16) are
+replaced by these, and views of different releases must not be mixed.
 
 =================  ===================================  ==========  ===============
 Level              Contents                             Runs        Commit
 =================  ===================================  ==========  ===============
-``branch``         Partition with spares                14, 15, 16  b849312 (1.2.1)
-``combiner``       Top with those partitions            16          b849312 (1.2.1)
-``branch_eco``     Partition after the tap-leakage ECO  14, 15, 16  b849312 (1.2.1)
-``combiner_eco``   Top with those partitions            16          b849312 (1.2.1)
-``branch_meco``    Partition after the metal-only ECO   14, 15, 16  b849312 (1.2.1)
-``combiner_meco``  Top with those partitions            16          b849312 (1.2.1)
+``branch``         Partition with spares and fill       17, 18      6908c3c (1.3)
+``combiner``       Top with those partitions            17, 18      6908c3c (1.3)
+``branch_eco``     Partition after the tap-leakage ECO  17, 18      6908c3c (1.3)
+``combiner_eco``   Top with those partitions            17, 18      6908c3c (1.3)
+``branch_meco``    Partition after the metal-only ECO   17, 18      6908c3c (1.3)
+``combiner_meco``  Top with those partitions            17, 18      6908c3c (1.3)
 =================  ===================================  ==========  ===============
