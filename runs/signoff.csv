@@ -30,8 +30,8 @@ branch_meco,excepted_endpoints,0
 branch_meco,exceptions,2
 branch_meco,hold_slack_ns,0.063415
 branch_meco,period_ns,7.272
-branch_meco,power_mw,21.4607
-branch_meco,setup_slack_ns,0.27847
+branch_meco,power_mw,21.4632
+branch_meco,setup_slack_ns,0.305831
 branch_meco,synth_cells,18646
 branch_meco,timed_endpoints,5614
 branch_meco,wire_length_um,902908
@@ -44,7 +44,7 @@ combiner,exceptions,6
 combiner,hold_slack_ns,0.100576
 combiner,max_delays_ns,61.816
 combiner,period_ns,7.272
-combiner,power_mw,106.149
+combiner,power_mw,106.168
 combiner,setup_slack_ns,0.523662
 combiner,synth_cells,27037
 combiner,timed_endpoints,10064
@@ -58,7 +58,7 @@ combiner_eco,exceptions,6
 combiner_eco,hold_slack_ns,0.100576
 combiner_eco,max_delays_ns,61.816
 combiner_eco,period_ns,7.272
-combiner_eco,power_mw,108.818
+combiner_eco,power_mw,108.837
 combiner_eco,setup_slack_ns,0.523662
 combiner_eco,synth_cells,27037
 combiner_eco,timed_endpoints,10064
@@ -72,7 +72,7 @@ combiner_meco,exceptions,6
 combiner_meco,hold_slack_ns,0.100576
 combiner_meco,max_delays_ns,61.816
 combiner_meco,period_ns,7.272
-combiner_meco,power_mw,108.922
+combiner_meco,power_mw,108.951
 combiner_meco,setup_slack_ns,0.523662
 combiner_meco,synth_cells,27037
 combiner_meco,timed_endpoints,10064
