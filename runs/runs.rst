@@ -279,3 +279,18 @@ exist at that stage.
      - 0
      - as run 16
      - ``17-fill.rst``
+   * - 18
+     - all six
+     - 6908c3c
+     - Clean rebuild of release 1.3 from a fresh clone: SIGNOFF PASS at all
+       six levels at the release bars, density passing at the three tops;
+       flat timing and power with the fill passing; exit status 2 for the
+       two undecided ECO equivalence jobs (6,197 s)
+     - branch +0.353, combiner +0.524, branch_eco +0.276, branch_meco
+       +0.306 (sign-off); flat with fill +0.388, kit +0.061
+     - 0
+     - branch +0.064, combiner +0.101; flat with fill +0.082, kit +0.061
+     - -
+     - 0
+     - as run 16
+     - ``18-release-1.3.rst``
