@@ -39,7 +39,9 @@ they were the working checkout's files and logs of the work beside the run
 synthesis tool left in ``/root`` during the working checkout's sign-off
 runs). No result of the run lies outside its checkout. CI (``.ci/run``) on
 a fresh clone of commit 33d73c8, whose flow equals 6908c3c but for the
-stream fill's timestamps, with an empty HOME, passed in 351 s.
+stream fill's timestamps, with an empty HOME, passed in 351 s, and on a
+fresh clone of commit a4ee00d, which adds the records and documents to
+6908c3c, in 182 s.
 
 2 Verdicts
 ==========
