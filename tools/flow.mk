@@ -10,11 +10,12 @@ EQUIVALENCE = eqcheck
 # Synthesis
 # ----------------------------------------------------------------------------
 $(eval $(call stamp_rule,synth,$(VERILOG_FILES) $(wildcard $(RTL_LIBRARY_DIR)/*.sv) $(SDC_FILES) \
-  $(DESIGN_CONFIG) tools/synth.tcl))
+  $(LEVEL_CONFIGS) tools/synth.tcl))
 
 $(BUILD)/synth/$(DESIGN).v: $(call stamp,synth)
 	mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_LEF_FILES="$(LEF_FILES)" \
+	  SYNTH_SDC_DIRS="$(sort $(dir $(abspath $(GRADE_SDC_FILES))))" \
 	  THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(BUILD)/synth/synth.log
 
 # ----------------------------------------------------------------------------

@@ -21,9 +21,16 @@ set_reset_inputs rst_n
 set_tie_cells -per_port
 
 # Sources and constraints
-# The SDC sources the sign-off helper for its port budgets.
+# The SDC sources the sign-off helper for its port budgets, and a speed
+# grade's SDC the design's own files, from the folders in SYNTH_SDC_DIRS.
 read_rtl -top $top -library_dir $::env(RTL_LIBRARY_DIR) {*}$::env(VERILOG_FILES)
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+set sdc_dirs [list -read_dir /opt/signoff]
+if {[info exists ::env(SYNTH_SDC_DIRS)]} {
+  foreach folder $::env(SYNTH_SDC_DIRS) {
+    lappend sdc_dirs -read_dir $folder
+  }
+}
+read_sdc {*}$sdc_dirs $::env(SDC_FILE)
 
 # Clock gates
 # The clock_gate wrapper names its cell u_cell.
