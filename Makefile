@@ -7,9 +7,13 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN        ?= branch
+GRADE         ?=
 THREADS       ?= 4
 ROUTE_THREADS ?= $(THREADS)
-BUILD         := build/$(DESIGN)
+# A speed grade is a level of its own, named after the design and the grade
+# (branch_150), with its own settings, constraints and build folder.
+LEVEL         := $(DESIGN)$(if $(GRADE),_$(GRADE))
+BUILD         := build/$(LEVEL)
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
 PYTHON        ?= python3
@@ -46,6 +50,22 @@ meco-source:
 	tar -c --exclude __pycache__ $(ECO_FOLDERS) | tar -x -C $(MECO_SOURCE)
 	patch -p1 --quiet --no-backup-if-mismatch -d $(MECO_SOURCE) < $(ECO_PATCH)
 	patch -p1 --quiet --no-backup-if-mismatch -d $(MECO_SOURCE) < $(MECO_PATCH)
+
+# The 150 MHz speed grade is a new base with the metal-only ECO's function:
+# both ECO patches and the grade's own patch, applied to a copy of the same
+# folders in a folder of its own, so that the released levels build from the
+# tree unchanged.
+GRADE_PATCH  = grade/grade_150.patch
+GRADE_SOURCE = build/grade_150/source
+
+.PHONY: grade-source
+grade-source:
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	tar -c --exclude __pycache__ $(ECO_FOLDERS) | tar -x -C $(GRADE_SOURCE)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SOURCE) < $(ECO_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SOURCE) < $(MECO_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SOURCE) < $(GRADE_PATCH)
 
 # ----------------------------------------------------------------------------
 # ECO layouts
@@ -118,7 +138,7 @@ handoff:
 # ----------------------------------------------------------------------------
 # These goals include no level's settings, so the settings that one level
 # exports never reach the make call of the other.
-PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco eco-source meco-source eco-build \
+PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco eco-source meco-source grade-source eco-build \
                  meco-build eco-equivalence meco-equivalence handoff spare-map
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
@@ -257,13 +277,18 @@ own-checks-meco:
 
 else
 
-DESIGN_CONFIG := $(CURDIR)/flow/$(DESIGN)/config.mk
+# A speed grade's settings include the design's and change what differs, so
+# its stages also follow the design's settings.
+DESIGN_CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
+GRADE_BASE_CONFIG := $(if $(GRADE),$(CURDIR)/flow/$(DESIGN)/config.mk)
+LEVEL_CONFIGS := $(DESIGN_CONFIG) $(GRADE_BASE_CONFIG)
 include $(DESIGN_CONFIG)
 include flow/$(DESIGN)/fill.mk
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-SDC_FILES = $(wildcard $(dir $(SDC_FILE))*.sdc)
+SDC_FILES = $(wildcard $(dir $(SDC_FILE))*.sdc) $(GRADE_SDC_FILES)
+MODE_SDCS ?= constraints/$(DESIGN)/func.sdc constraints/$(DESIGN)/shift.sdc
 
 FINAL        = $(BUILD)/final
 FINAL_FILES  = $(FINAL)/final.gds $(FINAL)/final.def $(FINAL)/final.v \
@@ -303,20 +328,20 @@ include flow/common/stamp.mk
 
 HELPERS = $(COMMON)/export.tcl $(COMMON)/scan.tcl $(COMMON)/timing_report.tcl
 
-$(eval $(call stamp_rule,floorplan,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(PRE_FLOORPLAN_TCL) \
+$(eval $(call stamp_rule,floorplan,$(LEVEL_CONFIGS) $(SDC_FILES) $(HELPERS) $(PRE_FLOORPLAN_TCL) \
   $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) \
   $(PDN_TCL) $(POST_PDN_TCL)))
-$(eval $(call stamp_rule,place,$(DESIGN_CONFIG) $(HELPERS) $(PRE_IO_PLACEMENT_TCL) \
+$(eval $(call stamp_rule,place,$(LEVEL_CONFIGS) $(HELPERS) $(PRE_IO_PLACEMENT_TCL) \
   $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(COMMON)/spares.tcl))
-$(eval $(call stamp_rule,cts,$(DESIGN_CONFIG) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL)))
-$(eval $(call stamp_rule,grt,$(DESIGN_CONFIG) $(HELPERS) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
-$(eval $(call stamp_rule,route,$(DESIGN_CONFIG) $(HELPERS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)))
+$(eval $(call stamp_rule,cts,$(LEVEL_CONFIGS) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL)))
+$(eval $(call stamp_rule,grt,$(LEVEL_CONFIGS) $(HELPERS) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
+$(eval $(call stamp_rule,route,$(LEVEL_CONFIGS) $(HELPERS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)))
 $(eval $(call stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(COMMON)/fill_stage.tcl flow/$(DESIGN)/fill.mk \
   $(SDC_FILES)))
-$(eval $(call stamp_rule,finish,$(DESIGN_CONFIG) $(HELPERS) $(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py \
+$(eval $(call stamp_rule,finish,$(LEVEL_CONFIGS) $(HELPERS) $(POST_FINAL_REPORT_TCL) $(COMMON)/gds_pins.py \
   $(COMMON)/gds_fill.py))
 $(eval $(call stamp_rule,views,$(SDC_FILES) $(COMMON)/abstract.tcl))
-$(eval $(call stamp_rule,check,$(DESIGN_CONFIG) scripts/check_floorplan.py))
+$(eval $(call stamp_rule,check,$(LEVEL_CONFIGS) scripts/check_floorplan.py))
 
 include tools/flow.mk
 
@@ -395,14 +420,14 @@ $(FINAL)/layout.png: $(FINAL)/final.gds $(COMMON)/gds_picture.py
 # Checks
 # ----------------------------------------------------------------------------
 $(BUILD)/place/check.txt: $(BUILD)/place/placed.def $(BUILD)/floorplan/floorplan.def $(call stamp,check)
-	$(PYTHON) scripts/check_floorplan.py --config $(DESIGN_CONFIG) \
+	$(PYTHON) scripts/check_floorplan.py $(addprefix --config ,$(GRADE_BASE_CONFIG) $(DESIGN_CONFIG)) \
 	  --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/place/placed.def \
 	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) $(LEF_FILES) | tee $@
 
 # Constraints that match nothing, unconstrained endpoints, illegal macros
 # and unconnected supply pins stop the flow after placement.
 gate: $(BUILD)/place/placed.def
-	for sdc in constraints/$(DESIGN)/func.sdc constraints/$(DESIGN)/shift.sdc; do \
+	for sdc in $(MODE_SDCS); do \
 	  LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIB_FILES)" DEF_FILE=$< MODE_SDC=$$sdc \
 	  MACRO_ORIENT=$(MACRO_ORIENT) $(OPENROAD) -no_init -exit $(COMMON)/place_gate.tcl \
 	  > $(BUILD)/place/gate_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
@@ -411,12 +436,12 @@ gate: $(BUILD)/place/placed.def
 	done
 
 early: $(BUILD)/place/placed.def
-	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/early
+	signoff run signoff/$(LEVEL).toml --early $< --out $(BUILD)/early
 
 # The whole run of a level writes to build/signoff/NAME, where the top's
 # check of its partition finds it.
 level-signoff: $(FINAL_FILES) $(VIEW_FILES)
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt \

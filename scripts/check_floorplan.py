@@ -45,17 +45,23 @@ class CheckError(Exception):
     pass
 
 
-def read_config(path):
-    text = open(path).read().replace("\\\n", " ")
+def read_config(paths):
+    """Settings of one or more flow settings files, later files overriding."""
     settings = {}
+    for path in paths:
+        read_config_file(path, settings)
+    settings["PROJECT_DIR"] = os.environ.get("PROJECT_DIR",
+                                             os.path.abspath(os.path.join(os.path.dirname(paths[0]), "..", "..")))
+    return settings
+
+
+def read_config_file(path, settings):
+    text = open(path).read().replace("\\\n", " ")
     for match in re.finditer(r"^(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*)$", text, re.M):
         name, value = match.group(1), match.group(3).split("#")[0].strip()
         if match.group(2) == "?" and name in os.environ:
             value = os.environ[name]
         settings[name] = value
-    settings["PROJECT_DIR"] = os.environ.get("PROJECT_DIR",
-                                             os.path.abspath(os.path.join(os.path.dirname(path), "..", "..")))
-    return settings
 
 
 def expand(settings, name):
@@ -699,9 +705,19 @@ def check_top_scan(design, masters, settings, cells):
     return not faults, "; ".join(faults) if faults else summary
 
 
+def pin_positions(configs):
+    """The frozen pin positions beside the last settings file that has them."""
+    for path in reversed(configs):
+        candidate = os.path.join(os.path.dirname(path), "pin_positions.tcl")
+        if os.path.exists(candidate):
+            return candidate
+    return os.path.join(os.path.dirname(configs[-1]), "pin_positions.tcl")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings; a speed grade's after its design's")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--liberty", action="append", required=True)
@@ -734,8 +750,7 @@ def main():
             ("pins on south edge", lambda: check_pin_edge(placed, masters, settings)),
             ("pin layers", lambda: check_pin_layers(placed, masters, settings)),
             ("pin groups", lambda: check_pin_groups(placed, masters, settings)),
-            ("pin positions", lambda: check_frozen_pins(placed, masters, settings, os.path.join(
-                os.path.dirname(args.config), "pin_positions.tcl"))),
+            ("pin positions", lambda: check_frozen_pins(placed, masters, settings, pin_positions(args.config))),
             ("routing layers", lambda: check_layers(placed, masters, settings)),
             ("scan flops", lambda: check_scan(placed, masters, settings, cells)),
         ]
