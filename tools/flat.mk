@@ -38,6 +38,9 @@ FLAT_TOP       = combiner
 FLAT_PARTITION = branch
 FLAT_INSTANCES = u_branch_h_main u_branch_h_diversity u_branch_v_main u_branch_v_diversity
 FLAT_SDC_DIR  ?= constraints/combiner
+# Each mode's SDC, the design's by default; a speed grade names its own.
+FLAT_SDC_func  ?= $(FLAT_SDC_DIR)/func.sdc
+FLAT_SDC_shift ?= $(FLAT_SDC_DIR)/shift.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -80,7 +83,7 @@ $(FLAT_OUT)/$(1)_$(2)/flat.status: $(FLAT_OUT)/sources.env
 	export FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_OUT)/$(1)_$(2) \
 	  FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 	  FLAT_LIBERTY="$(call flat_liberty,$(2))" FLAT_PARTITION_VIEW=$(FLAT_VIEW_DIR)/$(FLAT_PARTITION)_$(2).lib \
-	  FLAT_SDC=$(FLAT_SDC_DIR)/$(1).sdc FLAT_PORT_SDC=$(FLAT_OUT)/$(1)_$(2)/ports.sdc \
+	  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_PORT_SDC=$(FLAT_OUT)/$(1)_$(2)/ports.sdc \
 	  FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) \
 	  FLAT_NETLISTS="$$$$FLAT_NETLIST_branch $$$$FLAT_NETLIST_combiner" \
 	  FLAT_TOP_SPEF=$$$$FLAT_SPEF_combiner_$(2) FLAT_PARTITION_SPEF=$$$$FLAT_SPEF_branch_$(2); \

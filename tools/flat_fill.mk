@@ -10,13 +10,17 @@ FILL_OUT        ?= build/flat_fill
 FILL_THREADS    ?= 4
 FILL_TOOL       ?= /usr/local/bin/laypnr
 FILL_TREATMENTS ?= none drawn grounded floating
-FILL_PAIRS      ?= base eco meco
+FILL_PAIRS      ?= base eco meco g150
 FILL_LIBERTIES  ?= platform kit
 
 # Levels of each pair, partition first
 FILL_PAIR_base = branch combiner
 FILL_PAIR_eco  = branch_eco combiner_eco
 FILL_PAIR_meco = branch_meco combiner_meco
+FILL_PAIR_g150 = branch_150 combiner_150
+
+# The 150 MHz grade times its function with its own constraints.
+FILL_SDC_g150 = FLAT_SDC_func=constraints/combiner_150/func.sdc
 
 FILL_LIBERTY_platform = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FILL_LIBERTY_kit      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -66,7 +70,7 @@ $(FILL_OUT)/$(1)_$(2)_$(3)/run.status: $(call fill_spefs,$(FILL_PAIR_$(1)),$(2))
 	mkdir -p $$(@D)
 	$(MAKE) -f tools/flat_fill.mk flat-fill-run FLAT_OUT=$$(@D) FLAT_THREADS=$(FILL_THREADS) \
 	  FLAT_BRANCH_FOLDER=build/$(word 1,$(FILL_PAIR_$(1))) FLAT_COMBINER_FOLDER=build/$(word 2,$(FILL_PAIR_$(1))) \
-	  FLAT_CELL_LIBERTY_DIR=$(FILL_LIBERTY_$(3)) \
+	  FLAT_CELL_LIBERTY_DIR=$(FILL_LIBERTY_$(3)) $(FILL_SDC_$(1)) \
 	  FLAT_SUMMARY="$(FLAT_PYTHON) scripts/flat_timing_summary.py --limits \
 	    --spef branch=$(FILL_OUT)/parasitics/$(word 1,$(FILL_PAIR_$(1)))/$(2) \
 	    --spef combiner=$(FILL_OUT)/parasitics/$(word 2,$(FILL_PAIR_$(1)))/$(2)" \
@@ -117,7 +121,7 @@ $(FLAT_OUT)/$(1)_$(2)/limits.status: $(FLAT_OUT)/$(1)_$(2)/flat.status
 	  FLAT_LIMITS_REPORT=$(FLAT_OUT)/$(1)_$(2)/limits.rpt \
 	  FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 	  FLAT_LIBERTY="$(call flat_liberty,$(2))" \
-	  FLAT_SDC=$(FLAT_SDC_DIR)/$(1).sdc FLAT_PORT_SDC=$(FLAT_OUT)/$(1)_$(2)/ports.sdc \
+	  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_PORT_SDC=$(FLAT_OUT)/$(1)_$(2)/ports.sdc \
 	  FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) \
 	  FLAT_NETLISTS="$$$$FLAT_NETLIST_branch $$$$FLAT_NETLIST_combiner" \
 	  FLAT_TOP_SPEF=$$$$FLAT_SPEF_combiner_$(2) FLAT_PARTITION_SPEF=$$$$FLAT_SPEF_branch_$(2); \
