@@ -333,7 +333,7 @@ $(eval $(call stamp_rule,floorplan,$(LEVEL_CONFIGS) $(SDC_FILES) $(HELPERS) $(PR
   $(PDN_TCL) $(POST_PDN_TCL)))
 $(eval $(call stamp_rule,place,$(LEVEL_CONFIGS) $(HELPERS) $(PRE_IO_PLACEMENT_TCL) \
   $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(COMMON)/spares.tcl))
-$(eval $(call stamp_rule,cts,$(LEVEL_CONFIGS) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL)))
+$(eval $(call stamp_rule,cts,$(LEVEL_CONFIGS) $(SDC_FILES) $(HELPERS) $(POST_CTS_TCL) $(COMMON)/clock_sizing.tcl))
 $(eval $(call stamp_rule,grt,$(LEVEL_CONFIGS) $(HELPERS) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
 $(eval $(call stamp_rule,route,$(LEVEL_CONFIGS) $(HELPERS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)))
 $(eval $(call stamp_rule,fill,$(FILL_RULES) $(COMMON)/metal_fill.tcl $(COMMON)/fill_stage.tcl flow/$(DESIGN)/fill.mk \

@@ -575,15 +575,26 @@ def is_buffer(design, instance):
     return "_buf_" in master or "_dlygate" in master
 
 
-def endpoints(design, net, seen=None):
+def is_inverter(design, instance):
+    return "_inv_" in design["components"].get(instance, {}).get("master", "")
+
+
+def endpoints(design, net, seen=None, inverted=False):
+    """Loads behind a net through buffers and pairs of inverters. A load
+    reached through an odd count of inverters is not a load of the net's
+    value and is left out."""
     seen = set() if seen is None else seen
     found = []
-    if net is None or net in seen:
+    if net is None or (net, inverted) in seen:
         return found
-    seen.add(net)
+    seen.add((net, inverted))
     for instance, pin in design["nets"].get(net, []):
         if is_buffer(design, instance) and pin == "A":
-            found += endpoints(design, design["connections"].get((instance, "X")), seen)
+            found += endpoints(design, design["connections"].get((instance, "X")), seen, inverted)
+        elif is_inverter(design, instance) and pin == "A":
+            found += endpoints(design, design["connections"].get((instance, "Y")), seen, not inverted)
+        elif inverted:
+            continue
         elif instance != "PIN" or design["pins"].get(pin, {}).get("direction") == "OUTPUT":
             found.append((instance, pin))
     return found
@@ -602,11 +613,15 @@ def source(design, masters, net):
 
 
 def origin(design, masters, net):
-    """Source behind a net through buffers, or None."""
+    """Source behind a net through buffers and pairs of inverters, or None
+    (also behind an odd count of inverters)."""
+    inverted = False
     for _ in range(64):
         driver = source(design, masters, net)
-        if driver is None or not is_buffer(design, driver[0]):
-            return driver
+        if driver is not None and is_inverter(design, driver[0]):
+            inverted = not inverted
+        elif driver is None or not is_buffer(design, driver[0]):
+            return None if inverted else driver
         net = design["connections"].get((driver[0], "A"))
     return None
 

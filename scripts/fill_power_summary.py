@@ -15,8 +15,11 @@ import sys
 
 # Goals of the specification, mW
 GOALS = {"branch": 22.28, "branch_eco": 22.80, "branch_meco": 22.80,
-         "combiner": 112.30, "combiner_eco": 114.38, "combiner_meco": 114.38}
+         "combiner": 112.30, "combiner_eco": 114.38, "combiner_meco": 114.38,
+         "branch_150": 24.87, "combiner_150": 124.78}
 TOP_OWN_GOAL = 23.18
+# The 150 MHz grade's bound on the top's own logic: 23.18 mW times 150/137.5
+TOP_OWN_GOALS = {"combiner_150": 25.29}
 PARTITION_COPIES = 4
 
 
@@ -75,7 +78,7 @@ def main():
                     sys.exit("fill_power_summary.py: %s needs %s" % (level, partition))
                 own_mw = signoff_own_mw(level) + own[level, treatment] - own[level, "none"]
                 top_own = "%.3f" % own_mw
-                top_fail = own_mw > TOP_OWN_GOAL
+                top_fail = own_mw > TOP_OWN_GOALS.get(level, TOP_OWN_GOAL)
                 rise += PARTITION_COPIES * (own[partition, treatment] - own[partition, "none"])
             power = signoff_mw(level) + rise
             verdict = "pass" if power <= GOALS[level] and not top_fail else "FAIL"
@@ -86,7 +89,9 @@ def main():
                 verdict if treatment == args.judged else "(" + verdict + ")"))
     lines.append("")
     lines.append("The top's own logic is sign-off's sum of the top's cells plus its own rise, against"
-                 " %.2f mW. Only the %s treatment is judged; the others are in brackets." % (TOP_OWN_GOAL, args.judged))
+                 " %.2f mW (%s). Only the %s treatment is judged; the others are in brackets." % (
+                     TOP_OWN_GOAL, ", ".join("%s %.2f mW" % item for item in sorted(TOP_OWN_GOALS.items())),
+                     args.judged))
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # place_timing.tcl
-# Setup at the slow corner of a placed database under a sign-off mode
+# Setup at the slow corner of a placed or routed database under a sign-off
+# mode
 # ----------------------------------------------------------------------------
 # Reads the placed database, one copy of the slow Liberty and the mode's
 # SDC (sign-off's derate and uncertainty, ideal clocks), estimates wires
@@ -33,9 +34,19 @@ foreach lib $liberty {
   read_liberty $lib
 }
 read_db $database
-read_sdc $sdc
-source [file join [require PLATFORM_DIR] setRC.tcl]
-estimate_parasitics -placement
+# A routed database is timed on its parasitics (PT_SPEF), with the clock
+# tree propagated; a placed one on placement estimates with ideal clocks.
+if {[info exists ::env(PT_SPEF)] && $::env(PT_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  if {![file readable $::env(PT_SPEF)]} { fail "cannot read $::env(PT_SPEF)" }
+  read_spef $::env(PT_SPEF)
+} else {
+  read_sdc $sdc
+  source [file join [require PLATFORM_DIR] setRC.tcl]
+  estimate_parasitics -placement
+}
 
 set worst [worst_slack -max]
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \

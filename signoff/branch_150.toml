@@ -5,10 +5,14 @@
 include = "signoff/branch_150.limits.toml"
 design  = "designs/branch_150.json"
 
+# The grade's build folder (another one, for a trial, by -D build=FOLDER)
+[vars]
+build = "build/branch_150"
+
 [files]
-synth = "build/branch_150/synth/branch.v"
-def   = "build/branch_150/final/final.def"
-gds   = "build/branch_150/final/final.gds"
+synth = "$build/synth/branch.v"
+def   = "$build/final/final.def"
+gds   = "$build/final/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

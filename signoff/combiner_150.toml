@@ -8,16 +8,19 @@ design  = "designs/combiner_150.json"
 # Both clocks come from one source with rising edges together.
 related_clocks = [["clk", "aclk"]]
 
-# Views of the hardened partition from its own build, and the layout to
-# judge (an earlier stage by -D layout=route/routed, say)
+# The grade's build folders, views of the hardened partition from its own
+# build, and the layout to judge (an earlier stage by -D
+# layout=route/routed, a trial's folders by -D build=FOLDER, say)
 [vars]
-branch_views = "build/branch_150/views"
+build        = "build/combiner_150"
+branch_build = "build/branch_150"
+branch_views = "$branch_build/views"
 layout       = "final/final"
 
 [files]
-synth = "build/combiner_150/synth/combiner.v"
-def   = "build/combiner_150/$layout.def"
-gds   = "build/combiner_150/final/final.gds"
+synth = "$build/synth/combiner.v"
+def   = "$build/$layout.def"
+gds   = "$build/final/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -47,7 +50,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name   = "branch"
 lef    = "$branch_views/branch.lef"
-gds    = "build/branch_150/final/final.gds"
+gds    = "$branch_build/final/final.gds"
 report = "build/signoff/branch_150/report.json"
 lib    = { slow = "$branch_views/branch_slow.lib", typical = "$branch_views/branch_typ.lib", fast = "$branch_views/branch_fast.lib" }
 

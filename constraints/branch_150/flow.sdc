@@ -60,6 +60,12 @@ source [file join $constraint_folder ports.sdc]
 # gates early in the tree, whose setup a hold buffer would spend.
 set_input_delay {*}$outside -min -0.1 [get_ports {sample_* error_* cfg_write cfg_read cfg_address[*] cfg_write_data[*] scan_in[*]}]
 
+# Transition limit
+# The Liberty allows 2.5 ns, and the reset fanout from rst_n reached a
+# 1.09 ns slew in release 1.3. Layout holds every net to 0.75 ns, so that
+# slow slews are buffered away ahead of timing repair.
+set_max_transition 0.75 [current_design]
+
 # Scan enable
 # scan_en reaches every flop and clock gate, so it is timed like the data
 # ports and its buffer tree is built for that budget.

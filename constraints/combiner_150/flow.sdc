@@ -66,6 +66,14 @@ source [file join $constraint_folder ports.sdc]
 set_input_delay {*}$core   -min -0.2 [get_ports {rx_* scan_in[22:0]}]
 set_input_delay {*}$fabric -min -0.2 [concat $axi_inputs [get_ports {scan_in[23]}]]
 
+# Transition limit
+# The Liberty allows 2.5 ns. In the grade's first top, repair strung inv_1
+# cells on the configuration bus to the partitions, each driving up to
+# 0.18 pF at a 1.1 ns slew, and setup there missed by 0.36 ns once routed.
+# Layout holds every net to 1.0 ns: at 0.75 ns the buffers on the long
+# nets took more power for no setup gain.
+set_max_transition 1.0 [current_design]
+
 # Scan enable and test mode
 # Both reach flops, clock gates and the partitions, so they are timed like
 # the scan ports and their buffer trees are built for that budget.

@@ -14,6 +14,13 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock buffers sized to their load, where the level names its clocks in
+# CLOCK_SIZING_CLOCKS (flow/common/clock_sizing.tcl)
+if {[info exists ::env(CLOCK_SIZING_CLOCKS)] && $::env(CLOCK_SIZING_CLOCKS) ne ""} {
+  source $::env(PROJECT_DIR)/flow/common/clock_sizing.tcl
+  size_clock_buffers $::env(CLOCK_SIZING_CLOCKS)
+}
+
 # Setup and hold
 repair_timing_helper
 detailed_placement
