@@ -68,6 +68,36 @@ sim-verilator: $(SIM_OUT)/verilator/V$(SIM_TOP)
 	$(call sim_all,verilator,$(SIM_OUT)/verilator/V$(SIM_TOP) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED))
 
 # ----------------------------------------------------------------------------
+# One case on the RTL and on a gate netlist
+# ----------------------------------------------------------------------------
+# SIM_CASE of the design's bench runs four-state on its RTL, then on
+# SIM_NETLIST (the design's top as gates, with the package and the kit's cell
+# models, zero delays) in place of the RTL. Both must end in BENCH PASS.
+SIM_CASE      ?= regimes
+SIM_NETLIST   ?=
+SIM_CASES_DIR := $(call sim_json,[w for p in d['bench']['plusargs'] for w in p.split() if w.startswith('+cases=')][0][7:])
+SIM_PACKAGE   := $(call sim_json,d['files'][0])
+SIM_BENCH     := $(call sim_json,' '.join(d['bench']['files']))
+
+define sim_case_run
+	poppy sim -f $(1) +define+FUNCTIONAL $(2) --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1 \
+	  +test=$(SIM_CASE) +cases=$(SIM_CASES_DIR) +period_ns=$(SIM_PERIOD) > $(3) 2>&1; \
+	last=$$(sed '/^[[:space:]]*$$/d' $(3) | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(3); then echo "$(SIM_CASE) on $(4)  PASS"; \
+	else echo "$(SIM_CASE) on $(4)  FAIL  $(3)"; exit 1; fi
+endef
+
+.PHONY: sim-case
+sim-case:
+	@test -n "$(SIM_NETLIST)" || { echo "SIM_NETLIST is not set."; exit 1; }
+	@test -f "$(SIM_NETLIST)" || { echo "No netlist $(SIM_NETLIST)."; exit 1; }
+	@mkdir -p $(SIM_OUT)/case
+	@printf '%s\n' $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_OUT)/case/rtl.f
+	@printf '%s\n' $(SIM_MODELS) $(SIM_PACKAGE) $(SIM_NETLIST) $(SIM_BENCH) > $(SIM_OUT)/case/netlist.f
+	@$(call sim_case_run,$(SIM_OUT)/case/rtl.f,,$(SIM_OUT)/case/$(SIM_CASE)_rtl.log,RTL)
+	@$(call sim_case_run,$(SIM_OUT)/case/netlist.f,-nospecify,$(SIM_OUT)/case/$(SIM_CASE)_netlist.log,$(SIM_NETLIST))
+
+# ----------------------------------------------------------------------------
 # Hand-made mutants
 # ----------------------------------------------------------------------------
 # Each patch under tests/mutants breaks one gate condition of the delay
