@@ -138,7 +138,8 @@ handoff:
 # ----------------------------------------------------------------------------
 # These goals include no level's settings, so the settings that one level
 # exports never reach the make call of the other.
-PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco eco-source meco-source grade-source eco-build \
+PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco own-checks-150 eco-source meco-source \
+                 grade-source eco-build \
                  meco-build eco-equivalence meco-equivalence handoff spare-map
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
 CI_OUT         = build/ci
@@ -162,14 +163,22 @@ ci:
 	$(MAKE) meco-source
 	signoff run signoff/combiner_meco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/combiner_meco
 	signoff run signoff/branch_meco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/branch_meco
+	$(MAKE) grade-source
+	signoff run signoff/combiner_150.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/combiner_150
+	signoff run signoff/branch_150.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/branch_150
 
-# Every level from a clean checkout to GDS, before and after each ECO, each
-# with its whole sign-off run at the release bars, then the project's own
-# checks on the final netlists of each, the hand-off views, flat timing and
+# Every level from a clean checkout to GDS, before and after each ECO and at
+# the 150 MHz grade, each with its whole sign-off run at the release bars,
+# then the project's own checks on the final netlists of each, the hand-off views, flat timing and
 # power with the fill, which sign-off's extraction leaves out, and both
 # ECOs' equivalence chains. The last four run even when one before fails,
 # and the target fails with the status of the last that failed.
 SIGNOFF_FLAGS ?= --release
+
+# The grade's levels run every stage of 'all' but the equivalence of the
+# placed netlist with the RTL, which runs at the end with the ECOs' chains:
+# at the partition it had no answer within its hour (signoff/pending).
+GRADE_STAGES = finish views check
 
 signoff:
 	$(MAKE) DESIGN=branch all gate level-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
@@ -183,11 +192,17 @@ signoff:
 	signoff run signoff/branch_meco.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/combiner_meco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks-meco
+	$(MAKE) grade-source
+	$(MAKE) DESIGN=branch GRADE=150 $(GRADE_STAGES) views_route gate level-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) DESIGN=combiner GRADE=150 $(GRADE_STAGES) gate level-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) own-checks-150
 	$(MAKE) handoff
 	status=0; \
 	$(MAKE) -f tools/flat_fill.mk -j3 flat-fill || status=$$?; \
 	$(MAKE) -f tools/fill_power.mk fill-power || status=$$?; \
-	$(MAKE) eco-equivalence || status=$$?; $(MAKE) meco-equivalence || status=$$?; exit $$status
+	$(MAKE) eco-equivalence || status=$$?; $(MAKE) meco-equivalence || status=$$?; \
+	$(MAKE) DESIGN=branch GRADE=150 equivalence || status=$$?; \
+	$(MAKE) DESIGN=combiner GRADE=150 equivalence || status=$$?; exit $$status
 
 # Spare map of the integration notes, from the final layouts of the
 # metal-only ECO's partition and of the top
@@ -219,7 +234,9 @@ FILL_BEFORE_branch_meco  = build/branch_meco/fill_before.def
 FILL_BEFORE_combiner     = build/combiner/fill/before.def
 FILL_BEFORE_combiner_eco = build/combiner/fill/before.def
 FILL_BEFORE_combiner_meco = build/combiner/fill/before.def
-FILL_REPEATED        = branch combiner branch_eco branch_meco
+FILL_BEFORE_branch_150   = build/branch_150/fill/before.def
+FILL_BEFORE_combiner_150 = build/combiner_150/fill/before.def
+FILL_REPEATED        = branch combiner branch_eco branch_meco branch_150 combiner_150
 
 fill-checks-%:
 	mkdir -p build/fillchecks/$*
@@ -244,10 +261,10 @@ define own_checks
 	  SCAN_PARTITION=build/$(1)/final/final.v $(SCAN_REPORTS$(3))
 	$(MAKE) -f tools/flat.mk flat-timing FLAT_OUT=build/flat$(3) \
 	  FLAT_BRANCH_FOLDER=build/$(1) FLAT_COMBINER_FOLDER=build/$(2) \
-	  FLAT_BRANCH_RUN=build/signoff/$(1) FLAT_COMBINER_RUN=build/signoff/$(2)
+	  FLAT_BRANCH_RUN=build/signoff/$(1) FLAT_COMBINER_RUN=build/signoff/$(2) $(FLAT_ARGS$(3))
 	$(MAKE) -f tools/flat.mk flat-timing FLAT_OUT=build/flat$(3)_kit \
 	  FLAT_BRANCH_FOLDER=build/$(1) FLAT_COMBINER_FOLDER=build/$(2) \
-	  FLAT_BRANCH_RUN=build/signoff/$(1) FLAT_COMBINER_RUN=build/signoff/$(2) \
+	  FLAT_BRANCH_RUN=build/signoff/$(1) FLAT_COMBINER_RUN=build/signoff/$(2) $(FLAT_ARGS$(3)) \
 	  FLAT_CELL_LIBERTY_DIR=$(KIT_CELL_LIBERTY_DIR)
 endef
 
@@ -256,6 +273,11 @@ endef
 # chains come from its unchanged layout.
 SCAN_REPORTS_eco  = SCAN_BRANCH_REPORT=build/branch_eco/2_place.log
 SCAN_REPORTS_meco = SCAN_BRANCH_REPORT=build/branch_meco/1_edit.log
+# The grade's chains are stitched in its own layouts, and its function is
+# timed with its own constraints.
+SCAN_REPORTS_150  = SCAN_BRANCH_REPORT=build/branch_150/orfs/logs/ihp-sg13g2/branch/base/3_3_place_gp.log \
+                    SCAN_COMBINER_REPORT=build/combiner_150/orfs/logs/ihp-sg13g2/combiner/base/3_3_place_gp.log
+FLAT_ARGS_150     = FLAT_SDC_func=constraints/combiner_150/func.sdc
 
 own-checks:
 	$(MAKE) -f tools/sim.mk sim-four-state
@@ -265,6 +287,14 @@ own-checks:
 own-checks-eco:
 	$(MAKE) -f tools/sim.mk sim-four-state SIM_DESIGN=designs/combiner_eco.json SIM_OUT=build/sim_eco
 	$(call own_checks,branch_eco,combiner_eco,_eco)
+
+# The 150 MHz grade adds the regimes case, which its sign-off bench leaves
+# out, on its RTL and on its routed partition netlist.
+own-checks-150:
+	$(MAKE) -f tools/sim.mk sim-four-state SIM_DESIGN=designs/combiner_150.json SIM_OUT=build/sim_150
+	$(MAKE) -f tools/sim.mk sim-case SIM_DESIGN=designs/branch_150.json SIM_OUT=build/sim_150 \
+	  SIM_CASE=regimes SIM_NETLIST=build/branch_150/final/final.v
+	$(call own_checks,branch_150,combiner_150,_150)
 
 # The metal-only ECO adds its gate-to-gate equivalence and the layer-by-layer
 # comparison of its stream with the tap-leakage ECO's.
@@ -369,6 +399,8 @@ FILL_CRITICAL_branch      = build/branch/fill/critical_nets.txt
 FILL_CRITICAL_combiner    = build/combiner/fill/critical_nets.txt
 FILL_CRITICAL_branch_eco  = build/branch_eco/fill_critical_nets.txt
 FILL_CRITICAL_branch_meco = build/branch_eco/fill_critical_nets.txt
+FILL_CRITICAL_branch_150  = build/branch_150/fill/critical_nets.txt
+FILL_CRITICAL_combiner_150 = build/combiner_150/fill/critical_nets.txt
 FILL_REPEAT_OUT    = build/fillchecks/$(FILL_REPEAT_LEVEL)
 
 .PHONY: fill-repeat

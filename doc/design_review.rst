@@ -658,3 +658,105 @@ The cases are given in the following table.
      - Low
      - The bars are 1.0 um apart.
      - Sign-off's DRC at ``branch``.
+
+9 Release 1.4 review
+====================
+
+Release 1.4 adds the 150 MHz speed grade, ``branch_150`` and
+``combiner_150``, with the metal-only ECO's function (specification,
+section 14). Its plan was reviewed before the work, by reading, and the
+cases S1 to S5 were raised then. The work added S6 to S8. The cases are
+given in the following table; figures name the run that made them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A first draft of the grade's limits set ``cells`` to twice the
+       planned sizes, which would raise sign-off's bar of 1.5 times
+       ``cells`` from 45,000 to 52,800 and 79,800.
+     - Serious
+     - Both grade limits keep ``cells = 30000``.
+     - Sign-off's size check at both grade levels: 19,069 and 27,166
+       synthesized cells against 45,000 (runs 19 and 20).
+   * - S2
+     - The grade starts at 57.1% in the released partition outline (CI's
+       floorplan check asks for 54% within 1%).
+     - Serious
+     - Synthesis already builds every product it reports as a radix-4
+       sum of products with one final adder, and even an area-only
+       synthesis would start at 55.1%, so no rewrite of the arithmetic
+       can fit the outline. The grade's outline is derived at 54% (core
+       643.68 x 1,092.42 um), the top's die from it (2,800.32 x 1,398.60
+       um, channels 39.84 um); pins keep their order and edges, the
+       partition's pins their positions. The footprint claim is
+       withdrawn.
+     - The floorplan check at both grade levels in the flow (54.0%,
+       strip 55.2%); run 19 for the released outline.
+   * - S3
+     - Rewritten arithmetic would be neither proved nor covered by the
+       ECO benches, which leave ``regimes`` out.
+     - Serious
+     - No multiplier or adder tree was rewritten: the grade's RTL is the
+       metal-only ECO's, file for file (the grade's patch changes only
+       the specification), so there is no module to prove and the
+       register-for-register comparison is an identity of the sources.
+       ``regimes`` runs on the grade's RTL and on its routed partition
+       netlist (``make -f tools/sim.mk sim-case``, in ``own-checks-150``).
+     - The ``regimes`` run, seen to fail on a netlist with one gate
+       changed and on RTL whose sample operand lost its sign (S6).
+   * - S4
+     - The top's own power has no room at 150 MHz: the released top's
+       23.10 mW scales to 25.20 mW against 25.29 mW.
+     - Serious
+     - The top's own logic is held to 25.29 mW in the power summary with
+       the fill. Clock trees of 4x and 8x buffers sized to their load cut
+       the top from 26.07 to 25.63 mW; placement without timing-driven
+       buffering and a looser transition limit did not go lower.
+     - Not met: 25.63 mW at sign-off (run 20), listed in
+       ``signoff/pending`` and the README.
+   * - S5
+     - Fill trades against timing and density with no room on either
+       side.
+     - Serious
+     - The fill keeps the nets of paths within 0.45 ns clear as before.
+       The partition's margin for the fill comes from the flow's 6%
+       data-cell margin (setup with the kit's Liberty and the drawn fill
+       +0.080 ns), the top's from a 0.2 ns setup margin (+0.141 ns).
+       Denser fill in tiles without kept nets is not built.
+     - Flat timing with the fill at the grade's pair; sign-off's density
+       check at ``combiner_150`` passes, but Activ (35.43%) and Metal4
+       (35.95%) lie under the one-point margin, listed in
+       ``signoff/pending``.
+   * - S6
+     - ``regimes`` passes on RTL whose FIR coefficient operand of one
+       product is taken unsigned; ``workload`` and ``adapt`` fail on it.
+       A wrong sign on the sample operand fails ``regimes`` too.
+     - Moderate
+     - The sign-off bench runs ``workload`` and ``adapt`` at the grade,
+       and ``regimes`` runs beside it, so each sign error is caught by
+       one of them.
+     - The grade's bench at sign-off and ``own-checks-150`` (run 20).
+   * - S7
+     - The floorplan check took a scan chain through a pair of
+       inverters, which repair put on the top's scan nets, for a broken
+       chain.
+     - Low
+     - The check follows buffers and pairs of inverters, and an odd
+       count of inverters fails it.
+     - ``scripts/check_floorplan.py``, seen to fail on a DEF with one
+       inverter of a pair made a buffer.
+   * - S8
+     - A setup margin of 0.12 ns in the partition's repair added 0.56 mW
+       at the workload (1,200 more upsized FIR cells) and no sign-off
+       slack, which put the partition over its goal with the fill.
+     - Serious
+     - The partition repairs to zero slack under the flow's constraints,
+       whose 6% data-cell margin stands in for the kit's Liberty.
+     - Run 20's partition trials; flat timing with the fill.

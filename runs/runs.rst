@@ -294,3 +294,33 @@ exist at that stage.
      - 0
      - as run 16
      - ``18-release-1.3.rst``
+   * - 19
+     - branch_150, combiner_150
+     - 6ab3c5c
+     - Baseline of the 150 MHz grade with the RTL unchanged: synthesis and
+       placement in the released outlines; the partition starts at 57.1%
+       and fails the floorplan check
+     - placed, func: branch_150 +0.020 (kit -0.223), combiner_150 +0.188
+       (kit -0.004)
+     - kit -2.066, -0.006
+     - -
+     - -
+     - -
+     - partition 57.1% of 665,350 core
+     - ``19-grade-150-baseline.rst``
+   * - 20
+     - branch_150, combiner_150
+     - defc95b
+     - Closure trials of the grade to GDS (derived outline, 4x/8x clock
+       trees sized to their load, transition limits, setup margins); whole
+       sign-off with ``--record`` in the working checkout: SIGNOFF PASS at
+       both, density passing at the top; flat timing with the fill passing;
+       the top's own power over its bound
+     - branch_150 +0.427, combiner_150 +0.502 (sign-off); flat with the
+       fill +0.336, kit +0.052
+     - 0
+     - +0.073, +0.109; flat with the fill +0.058
+     - 0
+     - 0
+     - partition core 703,170; die 3,916,500
+     - ``20-grade-150-closure.rst``

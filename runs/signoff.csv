@@ -11,6 +11,18 @@ branch,setup_slack_ns,0.353093
 branch,synth_cells,16924
 branch,timed_endpoints,5592
 branch,wire_length_um,799896
+branch_150,cell_area_um2,291340
+branch_150,core_area_um2,703169
+branch_150,die_area_um2,722470
+branch_150,excepted_endpoints,0
+branch_150,exceptions,2
+branch_150,hold_slack_ns,0.073001
+branch_150,period_ns,6.666
+branch_150,power_mw,23.8003
+branch_150,setup_slack_ns,0.426884
+branch_150,synth_cells,19069
+branch_150,timed_endpoints,5614
+branch_150,wire_length_um,915956
 branch_eco,cell_area_um2,287943
 branch_eco,core_area_um2,665350
 branch_eco,die_area_um2,684129
@@ -49,6 +61,20 @@ combiner,setup_slack_ns,0.523662
 combiner,synth_cells,27037
 combiner,timed_endpoints,10064
 combiner,wire_length_um,1.63274e+06
+combiner_150,bench_cycles_per_symbol,2
+combiner_150,cell_area_um2,429332
+combiner_150,core_area_um2,714612
+combiner_150,die_area_um2,3.91653e+06
+combiner_150,excepted_endpoints,110
+combiner_150,exceptions,6
+combiner_150,hold_slack_ns,0.108897
+combiner_150,max_delays_ns,59.998
+combiner_150,period_ns,6.666
+combiner_150,power_mw,120.83
+combiner_150,setup_slack_ns,0.502038
+combiner_150,synth_cells,27166
+combiner_150,timed_endpoints,10064
+combiner_150,wire_length_um,1.60553e+06
 combiner_eco,bench_cycles_per_symbol,2
 combiner_eco,cell_area_um2,417974
 combiner_eco,core_area_um2,711726
