@@ -225,3 +225,34 @@ Level              Contents                             Runs        Commit
 ``branch_meco``    Partition after the metal-only ECO   17, 18      6908c3c (1.3)
 ``combiner_meco``  Top with those partitions            17, 18      6908c3c (1.3)
 =================  ===================================  ==========  ===============
+
+9 The 150 MHz speed grade
+=========================
+
+Release 1.4, under way, adds the grade ``branch_150`` and ``combiner_150``:
+``clk`` at 150 MHz (6.666 ns) and ``aclk`` at 75 MHz (13.332 ns),
+75 Mbaud, with the metal-only ECO's function. Its layouts passed sign-off in
+the working checkout (run 20); the release record from a fresh clone is to
+come, and so are the grade's hand-off views (``make handoff`` writes the
+six released levels only).
+
+- Pins: the grade's partition has the released partition's pins at the
+  same positions, in the same order, on the south edge and the same layers,
+  and the top's pins keep their order and edges. The top's pins stand at
+  other positions, since its die is larger.
+- Footprint: the grade is not footprint compatible. Its partition's core is
+  643.68 x 1,092.42 um against 626.40 x 1,062.18 um, because the grade's
+  cells after scan would start at 57.1% in the released outline against the
+  specification's 54% (run 19), and its die is 2,800.32 x 1,398.60 um
+  against 2,748.96 x 1,372.14 um. A chip that takes either grade must
+  reserve the larger die.
+- Software: both grades read the same identification word (``ID``,
+  0x43445631) and have the same registers, since the locked ``registers``
+  case fixes them, so software cannot tell the grades apart by register.
+- Timing views: the grade's views are written from its own constraints at
+  6.666 ns, with the partition's port budget of 60% of that period outside
+  every registered port (4.000 ns, against 4.363 ns) and the top's port
+  budgets as before (``rx_*`` and ``sym_*`` 2.9 ns, ``s_axi_*`` 8.0 ns).
+  The grade's clock trees are built from 4x and 8x buffers, so the
+  partition's clock latency in its views differs from the released one,
+  and a top must be balanced against the grade's own views.
