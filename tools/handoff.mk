@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # handoff.mk
-# Hand-off views of both levels, before and after the ECOs
+# Hand-off views of both levels, before and after the ECOs, and at the
+# 150 MHz grade
 # ----------------------------------------------------------------------------
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -8,7 +9,7 @@ SHELL       := /bin/bash
 
 HANDOFF_OUT     ?= build/handoff
 HANDOFF_THREADS ?= $(or $(THREADS),4)
-HANDOFF_LEVELS  ?= branch combiner branch_eco combiner_eco branch_meco combiner_meco
+HANDOFF_LEVELS  ?= branch combiner branch_eco combiner_eco branch_meco combiner_meco branch_150 combiner_150
 HANDOFF_CORNERS  = slow typ fast
 HANDOFF_MODES    = func shift
 
@@ -27,11 +28,20 @@ HANDOFF_BUILD_branch_eco   ?= build/branch_eco
 HANDOFF_BUILD_combiner_eco ?= build/combiner_eco
 HANDOFF_BUILD_branch_meco   ?= build/branch_meco
 HANDOFF_BUILD_combiner_meco ?= build/combiner_meco
+HANDOFF_BUILD_branch_150    ?= build/branch_150
+HANDOFF_BUILD_combiner_150  ?= build/combiner_150
 
 # Partition level below each top level
 HANDOFF_PARTITION_combiner     ?= branch
 HANDOFF_PARTITION_combiner_eco ?= branch_eco
 HANDOFF_PARTITION_combiner_meco ?= branch_meco
+HANDOFF_PARTITION_combiner_150  ?= branch_150
+
+# Each level's mode SDC, the design's by default; the 150 MHz grade times
+# its function with its own (clocks.sdc and ports.sdc stay the design's).
+HANDOFF_SDC_branch_150_func   ?= constraints/branch_150/func.sdc
+HANDOFF_SDC_combiner_150_func ?= constraints/combiner_150/func.sdc
+handoff_mode_sdc = $(or $(HANDOFF_SDC_$(1)_$(2)),$(handoff_constraints_$(1))/$(2).sdc)
 
 HANDOFF_TOP = combiner
 
@@ -192,12 +202,12 @@ endef
 # session, whose timing report must match that of the mode.
 define handoff_session
 $(handoff_work_$(1))/$(2)_$(3).sdc: $(handoff_final_$(1))/final.def $(handoff_final_$(1))/$(3).spef \
-  $(addprefix $(handoff_constraints_$(1))/,$(2).sdc clocks.sdc ports.sdc) \
+  $(call handoff_mode_sdc,$(1),$(2)) $(addprefix $(handoff_constraints_$(1))/,clocks.sdc ports.sdc) \
   $(handoff_lefs_$(1)) $(call handoff_libs_$(1),$(3)) $(HANDOFF_SDC_TCL) $(handoff_stamp_$(1))
 	mkdir -p $(handoff_work_$(1))
 	HANDOFF_STEP=resolve HANDOFF_LEF="$(handoff_lefs_$(1))" HANDOFF_LIBERTY="$(call handoff_libs_$(1),$(3))" \
 	  HANDOFF_DEF=$(handoff_final_$(1))/final.def HANDOFF_SPEF=$(handoff_final_$(1))/$(3).spef \
-	  HANDOFF_SDC_IN=$(handoff_constraints_$(1))/$(2).sdc HANDOFF_SDC_OUT=$$@ \
+	  HANDOFF_SDC_IN=$(call handoff_mode_sdc,$(1),$(2)) HANDOFF_SDC_OUT=$$@ \
 	  HANDOFF_ARRIVAL=$(handoff_work_$(1))/$(2)_$(3).arrival HANDOFF_PORTS=$(handoff_work_$(1))/$(2)_$(3).ports \
 	  HANDOFF_REPORT=$(handoff_work_$(1))/$(2)_$(3).resolve.rpt \
 	  $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SDC_TCL) \
@@ -228,9 +238,9 @@ $(handoff_work_$(1))/$(2).published: $(patsubst %,$(handoff_work_$(1))/$(2)_%.sd
   $(HANDOFF_COLLECT)
 	$(HANDOFF_PYTHON) $(HANDOFF_COLLECT) sdc --design $(handoff_design_$(1)) --mode $(2) \
 	  --corners $(HANDOFF_CORNERS) --work $(handoff_work_$(1)) --out $(handoff_dir_$(1)) \
-	  --source $(handoff_constraints_$(1))/$(2).sdc --layout $(handoff_final_$(1))/final.def
+	  --source $(call handoff_mode_sdc,$(1),$(2)) --layout $(handoff_final_$(1))/final.def
 
-handoff_inputs_$(1) += $(addprefix $(handoff_constraints_$(1))/,$(2).sdc clocks.sdc ports.sdc)
+handoff_inputs_$(1) += $(call handoff_mode_sdc,$(1),$(2)) $(addprefix $(handoff_constraints_$(1))/,clocks.sdc ports.sdc)
 endef
 
 # ----------------------------------------------------------------------------
