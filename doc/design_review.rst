@@ -711,6 +711,10 @@ given in the following table; figures name the run that made them.
        netlist (``make -f tools/sim.mk sim-case``, in ``own-checks-150``).
      - The ``regimes`` run, seen to fail on a netlist with one gate
        changed and on RTL whose sample operand lost its sign (S6).
+       Sign-off's equivalence and RTL checks pass at both grade levels;
+       the project's own proof of the grade partition's placed netlist
+       against its RTL had no answer within its hour on the FIR tap
+       products (``signoff/pending``), while the top's passes.
    * - S4
      - The top's own power has no room at 150 MHz: the released top's
        23.10 mW scales to 25.20 mW against 25.29 mW.
