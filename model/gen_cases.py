@@ -16,6 +16,7 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from coshocton import Combiner, Inputs  # noqa: E402
+from coshocton.axi_lite_slave import IDLE  # noqa: E402
 from coshocton.fixed import join_complex, rnd, sat, split_complex  # noqa: E402
 from coshocton.lms_update import TAPS as TAP_COUNT  # noqa: E402
 from coshocton.vectors import (CHECK_FILTERED, CHECK_READ, CHECK_VALIDS,  # noqa: E402
@@ -275,6 +276,8 @@ class AxiMaster:
         self.arvalid = 0
         self.araddr = 0
         self.rready = 1
+        # write address and data staged for the bus at the next abort
+        self.leftover = None
 
     def outstanding(self):
         return (self.write_slot or self.read_slot or self.write_waiting
@@ -292,6 +295,9 @@ class AxiMaster:
         self.awvalid = self.wvalid = self.arvalid = 0
         self.bready = 0
         self.rready = 0
+        if self.leftover is not None:
+            self.awaddr, self.wdata = self.leftover
+            self.leftover = None
 
     def edge(self, seen, aresetn, aresetn_before, cycle):
         if not aresetn or not aresetn_before:
@@ -404,6 +410,8 @@ class Bench:
         self.withhold = False
         self.withheld = None
         self.shadow = None
+        # called after every step
+        self.watchers = []
 
     @property
     def cycle(self):
@@ -444,6 +452,8 @@ class Bench:
             self.ports[index].append(ports)
         self.seen = outputs
         self.aresetn_before = self.aresetn
+        for watcher in self.watchers:
+            watcher()
 
     def run(self, cycles):
         for _ in range(cycles):
@@ -957,7 +967,8 @@ def run_core_reset(bench):
     bench.run(100)
 
     # one-cycle pulses at both phases, an access in the first cycle after each;
-    # the release comes before the block, so the access is taken and then overtaken
+    # the block is up from the cycle after the fall, so the access waits for
+    # its end (cycle first + 15) and is answered OKAY
     for phase, address in ((1, V_MAIN + TAP_H[1]), (0, V_MAIN + TAP_H[1]),
                            (1, H_CONTROL), (0, H_MSE_SHIFT)):
         bench.run_to_even()
@@ -968,6 +979,9 @@ def run_core_reset(bench):
         bench.note(f"pulse at {first}: read of 0x{address:03x} presented at {op.presented}, "
                    f"accepted at {op.accepted}, response {op.response}, "
                    f"data 0x{op.read_data:08x}")
+        if op.accepted < first + 15 or op.response != OKAY:
+            raise ModelError(f"read after the pulse at {first} accepted at {op.accepted}, "
+                             f"response {op.response}")
         bench.read(address)
         bench.run(150)
 
@@ -1081,12 +1095,12 @@ def run_axi_reset(bench):
     op = bench.read(V_CONTROL, expect=polarization_control(2, 1, 5, 7))
     bench.note(f"read presented at {op.presented}, accepted at {op.accepted}")
 
-    # valid dropped in WACCEPT: the slave takes what is on the bus at its end
+    # valids dropped in WACCEPT: the edge in reset takes nothing from the bus
     bench.run(60)
     start = bench.next_presentation()
     bench.post(Operation(1, V_MSE_SHIFT, 13))
     assert_aresetn(start + 2, 4)
-    bench.read(V_MSE_SHIFT, expect=13)
+    bench.read(V_MSE_SHIFT, expect=2)
     bench.run(60)
 
     # the same in RACCEPT, with a window read whose response is lost
@@ -1107,6 +1121,36 @@ def run_axi_reset(bench):
         bench.note(f"pulse {offset}: read {'cut' if op.aborted else 'answered'}")
         bench.run(200)
 
+    # write response held, aresetn across one edge at each phase
+    for offset, length, data in ((1, 1, 7), (0, 2, 9)):
+        bench.run(60)
+        held_response(bench, 1, offset, length, data)
+        bench.read(H_MSE_SHIFT, expect=data)
+
+    # read response held, the same
+    for offset, length in ((1, 1), (0, 2)):
+        bench.run(60)
+        held_response(bench, 0, offset, length)
+        bench.read(H_CONTROL, expect=polarization_control(1, 1, 4, 6))
+
+    # aresetn in WACCEPT while the master stages a DELAY write on the bus
+    for offset, delay in ((1, 37), (0, 180)):
+        bench.run(60)
+        earlier = (bench.value(H_DIVERSITY + DELAY), bench.value(V_MSE_SHIFT))
+        start = bench.next_presentation()
+        bench.master.leftover = (H_DIVERSITY + DELAY, delay)
+        bench.post(Operation(1, V_MSE_SHIFT, 3))
+        accept = start + 2
+        bench.run_to(accept)
+        if not bench.model.outputs().s_axi_awready:
+            raise ModelError(f"axi_reset: slave not in WACCEPT at {accept}")
+        assert_aresetn(accept + offset, 4)
+        bench.master.leftover = None
+        bench.read(H_DIVERSITY + DELAY, expect=earlier[0])
+        bench.read(V_MSE_SHIFT, expect=earlier[1])
+        bench.note(f"WACCEPT cut at offset {offset}, DELAY {delay} left on the bus")
+        bench.run(100)
+
     # the set-up is unchanged
     bench.write(V_MSE_SHIFT, 2)
     bench.write(H_DIVERSITY + DELAY, 9)
@@ -1117,6 +1161,123 @@ def run_axi_reset(bench):
         bench.read(address, expect=value)
     bench.read(V_MSE_SHIFT, expect=2)
     bench.read(H_PHASE)
+    bench.run(40)
+
+
+def held_response(bench, write, offset, length, data=0):
+    """aresetn across an aclk edge while a response waits for its ready.
+
+    The pulse starts offset clk cycles after an aclk edge. The slave must
+    drop its valid at the first edge after the fall and show no response
+    after it.
+    """
+    if offset + length < 2:
+        raise ModelError(f"{bench.name}: aresetn at offset {offset} for {length} "
+                         f"cycle spans no aclk edge")
+    name = "s_axi_bvalid" if write else "s_axi_rvalid"
+    if write:
+        op = bench.post(Operation(1, H_MSE_SHIFT, data, ready_delay=40))
+    else:
+        op = bench.post(Operation(0, H_CONTROL, ready_delay=40))
+    end = bench.cycle + 200
+    while not getattr(bench.model.outputs(), name):
+        if bench.cycle >= end:
+            raise ModelError(f"{bench.name}: no response to {op}")
+        bench.step()
+    bench.run(4)
+    bench.run_to_even()
+    low = bench.cycle + offset
+    bench.run_to(low)
+    if not getattr(bench.model.outputs(), name):
+        raise ModelError(f"{bench.name}: {name} not held at cycle {low}")
+    bench.aresetn = 0
+    bench.run(length)
+    bench.aresetn = 1
+    edge = low | 1
+    for _ in range(24):
+        if bench.cycle > edge and getattr(bench.model.outputs(), name):
+            raise ModelError(f"{bench.name}: {name} high at cycle {bench.cycle} after "
+                             f"aresetn fell at {low}")
+        bench.step()
+    if not op.aborted:
+        raise ModelError(f"{bench.name}: {op} answered across aresetn")
+    bench.note(f"{name} held, aresetn low in cycles {low} to {low + length - 1}, "
+               f"dropped from {edge + 1}")
+
+
+def pulse_then_transfer(bench, op):
+    """One-cycle aresetn in an even cycle, then op at the next aclk edge.
+
+    The pulse spans no aclk edge. The slave must still take it at the edge
+    that ends the next cycle and stay in reset through the second edge after
+    the release, so op is accepted only once that reset has ended.
+    """
+    bench.run_to_even()
+    low = bench.cycle
+    bench.next_presentation()
+    if bench.model.slave.state != IDLE:
+        raise ModelError(f"{bench.name}: slave not idle at {low}")
+    bench.aresetn = 0
+    bench.step()
+    bench.aresetn = 1
+
+    # slave outputs until the handshake
+    ready = "s_axi_awready" if op.write else "s_axi_arready"
+    live = low + 6
+    bench.post(op)
+    while op.accepted is None:
+        if bench.cycle > live + 40:
+            raise ModelError(f"{bench.name}: {op} not accepted by cycle {bench.cycle}")
+        if bench.cycle < live and getattr(bench.model.outputs(), ready):
+            raise ModelError(f"{bench.name}: {ready} at cycle {bench.cycle}, slave in reset "
+                             f"from aresetn low at {low} until the edge at {live}")
+        bench.step()
+    bench.wait(op)
+
+    # presentation and acceptance edges
+    if op.presented != low + 2:
+        raise ModelError(f"{bench.name}: {op} presented at {op.presented}, not {low + 2}")
+    if op.accepted != live + 2:
+        raise ModelError(f"{bench.name}: {op} accepted at {op.accepted}, slave live "
+                         f"from the edge at {live}")
+    if op.aborted or op.done is None:
+        raise ModelError(f"{bench.name}: {op} did not complete")
+    bench.note(f"aresetn low in cycle {low}, {op} presented at {op.presented}, "
+               f"accepted at {op.accepted}, done at {op.done}")
+    return op
+
+
+def run_axi_pulse(bench):
+    """One-cycle aresetn between two aclk edges with the slave idle.
+
+    The pulse is not applied with a response held, because a master reset
+    only at aclk edges misses it and would still wait for that response.
+    """
+    h = PolarizationSource(
+        seed=1401, order=0, noise=0.01,
+        main=BranchChannel([(0.95, 0.05)]),
+        diversity=BranchChannel([(0.90, -0.10)]),
+    )
+    v = PolarizationSource(
+        seed=1402, order=0, noise=0.01,
+        main=BranchChannel([(0.97, 0.0)]),
+        diversity=BranchChannel([(0.95, 0.05)]),
+    )
+    bench.sources = [h, v]
+    bench.start()
+    bench.write(H_CONTROL, polarization_control(0, 0, 4, 6))
+    bench.traffic("full", "full")
+    bench.run(60)
+
+    # write
+    pulse_then_transfer(bench, Operation(1, H_MSE_SHIFT, 7, expect_response=OKAY))
+    bench.read(H_MSE_SHIFT, expect=7)
+    bench.run(40)
+
+    # read
+    pulse_then_transfer(bench, Operation(0, H_MSE_SHIFT, expect=7, expect_response=OKAY))
+    bench.read(H_MSE_SHIFT, expect=7)
+    bench.read(H_CONTROL, expect=polarization_control(0, 0, 4, 6))
     bench.run(40)
 
 
@@ -1574,6 +1735,127 @@ def run_regimes(bench):
     bench.run(40)
 
 
+# symbols per stage, symbols checked at the end, NCO phase span allowed there
+TRACKING_DIRECT = 2000
+TRACKING_BOTH = 2000
+TRACKING_WINDOW = 1000
+TRACKING_MOVEMENT = 100
+
+
+def fixed_phase(source, angle):
+    """Hold the carrier at a constant phase, with no frequency offset."""
+    source.carrier = Carrier(0, 1)
+    source.carrier.real = int(round(math.cos(angle) * (1 << 30)))
+    source.carrier.imag = int(round(math.sin(angle) * (1 << 30)))
+
+
+def signed_phase(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+class DecisionRecord:
+    """Slicer decisions and NCO phase of one path, one entry per symbol."""
+
+    def __init__(self, path):
+        self.path = path
+        self.decisions = []
+        self.phases = []
+
+    def __call__(self):
+        decided = self.path.decided
+        if decided is not None:
+            self.decisions.append((decided[2], decided[3]))
+            self.phases.append(signed_phase(self.path.tracker.phase))
+
+
+def check_decisions(name, record, source, window):
+    """Every decision of the last window equals its transmitted symbol.
+
+    The offset between decision and symbol count is found over the window,
+    and it must match every symbol there.
+    """
+    decisions = record.decisions[-window:]
+    first = len(record.decisions) - window
+    best = (0, None)
+    for offset in range(-64, 256):
+        if first + offset < 0 or first + offset + window > len(source.symbols):
+            continue
+        matches = sum(1 for index, decision in enumerate(decisions)
+                      if source.symbols[first + offset + index] == decision)
+        best = max(best, (matches, offset), key=lambda pair: pair[0])
+    if best[0] != window:
+        raise ModelError(f"tracking: {name} decisions right for {best[0]} of the last "
+                         f"{window} symbols (offset {best[1]})")
+    return best[1]
+
+
+def run_tracking(bench):
+    """Reset loop gains, a fixed carrier phase and images on the diversity branches.
+
+    The loop must hold its phase without drift and keep every decision
+    right, and the conjugate taps must then remove the images.
+    """
+    # The channel adds its image ahead of the carrier, so the image after the
+    # carrier is beta turned by twice the carrier phase (0.2 rad).
+    h_lag = 6
+    v_lag = 4
+    h = PolarizationSource(
+        seed=1301, order=1, noise=0.0015,
+        main=BranchChannel([(0.8, 0.0)], beta=(0.02, -0.015)),
+        diversity=BranchChannel([(1.2, 0.0)], lag=h_lag, beta=(0.08, 0.03)),
+    )
+    v = PolarizationSource(
+        seed=1302, order=0, noise=0.0015,
+        main=BranchChannel([(0.8, 0.0)], beta=(-0.01, 0.03)),
+        diversity=BranchChannel([(1.2, 0.0)], lag=v_lag, beta=(0.10, -0.04)),
+    )
+    fixed_phase(h, 0.1)
+    fixed_phase(v, -0.1)
+    bench.sources = [h, v]
+    bench.start()
+
+    bench.write(H_CONTROL, polarization_control(1, 1, 8, 16))
+    bench.write(V_CONTROL, polarization_control(0, 1, 8, 16))
+    bench.write(H_MSE_SHIFT, 8)
+    bench.write(V_MSE_SHIFT, 8)
+    bench.write(H_MAIN + DELAY, h_lag)
+    bench.write(V_MAIN + DELAY, v_lag)
+    for window in WINDOWS:
+        bench.write(window + CONTROL, branch_control(1, 0, 10, 10))
+    records = [DecisionRecord(path) for path in bench.model.paths]
+    bench.watchers.extend(records)
+    bench.traffic("full", "full")
+
+    # direct taps only
+    bench.run(2 * TRACKING_DIRECT)
+    before = (bench.value(H_MSE), bench.value(V_MSE))
+    bench.read(H_PHASE)
+    bench.read(V_PHASE)
+    bench.note(f"direct taps: mse h {mse_db(before[0]):6.1f} dB, v {mse_db(before[1]):6.1f} dB")
+
+    # both tap sets
+    for window in WINDOWS:
+        bench.write(window + CONTROL, branch_control(1, 1, 10, 10))
+    bench.run(2 * TRACKING_BOTH)
+    after = (bench.value(H_MSE), bench.value(V_MSE))
+    bench.read(H_PHASE)
+    bench.read(V_PHASE)
+    bench.note(f"both tap sets: mse h {mse_db(after[0]):6.1f} dB, v {mse_db(after[1]):6.1f} dB")
+    bench.run(40)
+
+    for name, record, source in zip("hv", records, (h, v)):
+        offset = check_decisions(name, record, source, TRACKING_WINDOW)
+        phases = record.phases[-TRACKING_WINDOW:]
+        bench.note(f"{name}: symbol offset {offset}, phase {min(phases)} to {max(phases)}")
+        if max(phases) - min(phases) > TRACKING_MOVEMENT:
+            raise ModelError(f"tracking: {name} phase moved from {min(phases)} to "
+                             f"{max(phases)} over the last {TRACKING_WINDOW} symbols")
+    if after[0] >= before[0]:
+        raise ModelError(f"tracking: h mse {after[0]} with both tap sets, {before[0]} before")
+    if 2 * after[1] > before[1]:
+        raise ModelError(f"tracking: v mse {after[1]} with both tap sets, {before[1]} before")
+
+
 RUNS = {
     "workload": run_workload,
     "adapt": run_adapt,
@@ -1581,12 +1863,14 @@ RUNS = {
     "tapwrite": run_tapwrite,
     "core_reset": run_core_reset,
     "axi_reset": run_axi_reset,
+    "axi_pulse": run_axi_pulse,
     "lone": run_lone,
     "registers": run_registers,
     "orders": run_orders,
     "gaps": run_gaps,
     "overload": run_overload,
     "regimes": run_regimes,
+    "tracking": run_tracking,
 }
 
 # ----------------------------------------------------------------------------
@@ -1653,6 +1937,8 @@ def main():
     parser.add_argument("--run", action="append", choices=sorted(RUNS),
                         help="generate only this run (repeatable)")
     parser.add_argument("--log", action="store_true", help="print the notes of each run")
+    parser.add_argument("--partition", action="store_true",
+                        help="also write the partition cases to OUT/branch")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -1673,19 +1959,22 @@ def main():
             for line in bench.log:
                 print("    " + line)
 
-        # The partition's own cases, from a run that may hold back an error
+        # partition cases, from a run that may hold back an error
+        if not arguments.partition:
+            continue
         started = time.time()
         partition = Bench(name, partition=True)
         RUNS[name](partition)
         path, lines = write_partition_case(os.path.join(arguments.out, "branch"), partition)
         size = os.path.getsize(path)
         total += size
-        print(f"{'  partition':12s} {lines:6d} cycles {size / 1e6:20.2f} MB {time.time() - started:5.1f} s")
+        print(f"{'  partition':12s} {lines:6d} cycles {size / 1e6:40.2f} MB "
+              f"{time.time() - started:5.1f} s")
         if arguments.log:
             for line in partition.log:
                 if "withheld" in line:
                     print("    " + line)
-    print(f"{'total':12s} {total / 1e6:.2f} MB")
+    print(f"{'total':12s} {total / 1e6:54.2f} MB")
 
 
 if __name__ == "__main__":
