@@ -126,8 +126,13 @@ class Combiner:
         branches = self.branches
         paths = self.paths
 
+        # both synchronizers are cleared within the cycle in which their
+        # port is low
+        self.core_synchronizer.clear(inputs.rst_n)
+        self.axi_synchronizer.clear(inputs.aresetn)
+
         # register outputs of cycle t
-        request = int(self.core_synchronizer.second == 0)
+        request = self.core_synchronizer.in_reset()
         core_reset = sequencer.core_reset
         branch_reset = sequencer.branch_reset
         core_block = sequencer.core_block
@@ -201,7 +206,7 @@ class Combiner:
 
         # aclk domain, at the edge that starts the next even cycle
         if cycle & 1:
-            areset = int(self.axi_synchronizer.second == 0)
+            areset = self.axi_synchronizer.in_reset()
             self.axi_synchronizer.step(inputs.aresetn)
             slave.step(areset, inputs, core_block, busy, pulse, response_code, response_data)
             if areset:
