@@ -39,8 +39,9 @@ module phase_tracker (
   logic signed [23:0] detector;
 
   logic               filter_clk;
-  logic signed [23:0] integral_step;
+  logic signed [24:0] integral_doubled;
   logic signed [24:0] integral_sum;
+  logic signed [24:0] proportional_doubled;
   logic signed [23:0] integral_next;
   logic        [15:0] proportional;
   logic signed [23:0] integral;
@@ -102,8 +103,12 @@ module phase_tracker (
   // --------------------------------------------------------------------------
   // Loop filter (cycle 12)
   // --------------------------------------------------------------------------
-  assign integral_step     = detector >>> ki_shift;
-  assign integral_sum      = 25'(integral) + 25'(integral_step);
+  // Both shifts round to nearest, half up. The word is shifted one place
+  // short, and its last bit is the half that is added back, so a shift of
+  // 0 passes pd unchanged. A floor shift here takes half a step off every
+  // update, and the integral then ramps whenever pd averages zero.
+  assign integral_doubled = $signed({detector, 1'b0}) >>> ki_shift;
+  assign integral_sum     = 25'(integral) + 25'($signed(integral_doubled[24:1])) + 25'(integral_doubled[0]);
 
   saturate #(
     .INPUT_WIDTH  (25),
@@ -121,8 +126,10 @@ module phase_tracker (
   );
 
   // Only the low 16 bits reach the phase, which wraps
+  assign proportional_doubled = $signed({detector, 1'b0}) >>> kp_shift;
+
   always_ff @(posedge filter_clk) begin
-    proportional <= 16'(detector >>> kp_shift);
+    proportional <= 16'($signed(proportional_doubled[24:1])) + 16'(proportional_doubled[0]);
   end
 
   always_ff @(posedge clk) begin
@@ -140,7 +147,8 @@ module phase_tracker (
     if (!rst_n) begin
       phase <= 16'd0;
     end else if (filter_valid && track_enable) begin
-      phase <= phase + proportional + integral[23:8];
+      // integral[7] rounds the frequency word to nearest
+      phase <= phase + proportional + integral[23:8] + 16'(integral[7]);
     end
   end
 

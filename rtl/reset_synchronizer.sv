@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // reset_synchronizer.sv
-// Active-low reset synchronizer with test bypass
+// Reset synchronizer, asynchronous assertion, test bypass
 // ----------------------------------------------------------------------------
 module reset_synchronizer #(
   parameter int STAGES = 2
@@ -13,10 +13,15 @@ module reset_synchronizer #(
 
   logic [STAGES-1:0] stage;
 
-  // Assertion and release both follow a clock edge, so no flop behind the
-  // synchronizer is cleared asynchronously in functional mode.
-  always_ff @(posedge clk) begin
-    stage <= {stage[STAGES-2:0], reset_n_in};
+  // The port clears every stage at once and the release follows the clock.
+  // The flops behind are still reset through D, so they take the reset at
+  // the first edge after the port falls, however short the pulse.
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], 1'b1};
+    end
   end
 
   // The bypass is a kit mux cell, because synthesis otherwise adds a

@@ -40,19 +40,15 @@ set_output_delay {*}$fabric -max $tester_fabric_delay [get_ports {scan_out[23]}]
 set_output_delay {*}$fabric -min 0.0                  [get_ports {scan_out[23]}]
 
 # Reset ports
-# rst_n and aresetn are asynchronous and each enters a synchronizer of its
-# own clock. The zero input delay only ties each port to that clock, so that
-# the synchronizer's first stage shows as constrained. The bound below is
-# what times the path.
+# rst_n and aresetn are asynchronous. Each clears its synchronizer at once
+# and reaches the flops behind it through the synchronizer's clear arc. The
+# zero input delay only ties each port to its clock, so that these paths
+# show as constrained. The bounds below are what time them.
 set_input_delay 0.0 -clock clk  [get_ports rst_n]
 set_input_delay 0.0 -clock aclk [get_ports aresetn]
 
-# Asynchronous core reset, at most one clk period to its synchronizer
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-# Asynchronous core reset, so no hold check
-set_false_path -hold -from [get_ports rst_n]
-
-# Asynchronous AXI reset, at most one aclk period to its synchronizer
-set_max_delay -ignore_clock_latency $aclk_period -from [get_ports aresetn]
-# Asynchronous AXI reset, so no hold check
-set_false_path -hold -from [get_ports aresetn]
+# Asynchronous resets, at most one clk period from the pin to any flop, so
+# that a reset that falls one clk cycle before an edge is taken at that edge
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n aresetn}]
+# Asynchronous resets, so no hold or removal check
+set_false_path -hold -from [get_ports {rst_n aresetn}]
