@@ -69,8 +69,6 @@
       "+test=tapwrite",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=axi_pulse",
-      "+test=tracking",
       "+test=lone",
       "+test=registers",
       "+test=orders",

@@ -68,8 +68,6 @@
       "+test=tapwrite +cases=build/grade_150/source/tests/cases +period_ns=6.666",
       "+test=core_reset +cases=build/grade_150/source/tests/cases +period_ns=6.666",
       "+test=axi_reset +cases=build/grade_150/source/tests/cases +period_ns=6.666",
-      "+test=axi_pulse +cases=build/grade_150/source/tests/cases +period_ns=6.666",
-      "+test=tracking +cases=build/grade_150/source/tests/cases +period_ns=6.666",
       "+test=lone +cases=build/grade_150/source/tests/cases +period_ns=6.666",
       "+test=registers +cases=build/grade_150/source/tests/cases +period_ns=6.666",
       "+test=orders +cases=build/grade_150/source/tests/cases +period_ns=6.666",

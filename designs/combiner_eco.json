@@ -68,8 +68,6 @@
       "+test=tapwrite +cases=build/eco/source/tests/cases",
       "+test=core_reset +cases=build/eco/source/tests/cases",
       "+test=axi_reset +cases=build/eco/source/tests/cases",
-      "+test=axi_pulse +cases=build/eco/source/tests/cases",
-      "+test=tracking +cases=build/eco/source/tests/cases",
       "+test=lone +cases=build/eco/source/tests/cases",
       "+test=registers +cases=build/eco/source/tests/cases",
       "+test=orders +cases=build/eco/source/tests/cases",

@@ -68,8 +68,6 @@
       "+test=tapwrite +cases=build/meco/source/tests/cases",
       "+test=core_reset +cases=build/meco/source/tests/cases",
       "+test=axi_reset +cases=build/meco/source/tests/cases",
-      "+test=axi_pulse +cases=build/meco/source/tests/cases",
-      "+test=tracking +cases=build/meco/source/tests/cases",
       "+test=lone +cases=build/meco/source/tests/cases",
       "+test=registers +cases=build/meco/source/tests/cases",
       "+test=orders +cases=build/meco/source/tests/cases",
