@@ -764,3 +764,77 @@ given in the following table; figures name the run that made them.
      - The partition repairs to zero slack under the flow's constraints,
        whose 6% data-cell margin stands in for the kit's Liberty.
      - Run 20's partition trials; flat timing with the fill.
+
+10 Reset and loop repair
+========================
+
+The repair changes the top alone: both reset synchronizers are cleared at
+once by their ports, and every shift of the phase loop rounds to nearest
+(plan, sections 3.2 and 4.4). The partition is unchanged. The change was
+reviewed by reading, with the cases below worked through the plan; figures
+name the run that made them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write response held with ``s_axi_bready`` low, and ``aresetn``
+       low in one cycle across one ``aclk`` edge: the slave, reset two
+       edges late through its synchronizer, still shows BVALID after the
+       release, and a master reset by the same ``aresetn`` takes it for a
+       write that it never made. A read held in RRESP does the same.
+     - Serious
+     - The port clears the synchronizer at once, and the slave, reset
+       through D from it, drops its outputs at the first ``aclk`` edge
+       after the fall.
+     - ``axi_reset`` (held responses at both ``aclk`` phases) with the
+       testbench's protocol monitor armed from the first edge after the
+       release.
+   * - R2
+     - A master reset in the second cycle of WACCEPT drops its valids and
+       leaves the ``DELAY`` address of ``u_branch_h_diversity`` on the
+       bus: the slave, not yet in reset, takes it and the register file
+       writes it.
+     - Serious
+     - As R1: at every edge that sees ``areset`` the slave raises no
+       request.
+     - ``axi_reset`` (accept states cut at both phases, read-backs of
+       ``DELAY`` and ``V_MSE_SHIFT``).
+   * - R3
+     - With the taps adapting, pd averages zero and the floor shift of
+       the integrator takes half a step off every update: ``H_PHASE``
+       ramps without end and the 16-QAM decisions fail after about
+       20,000 symbols.
+     - Serious
+     - ``rnd`` in place of ``>>>`` for the integrator step, the
+       proportional term and the NCO's use of the integral.
+     - ``tracking``: decisions, settled phase and the fall of the MSE
+       when the conjugate taps start, checked by the generator.
+   * - R4
+     - A one-cycle ``rst_n`` pulse followed by a write: the write is
+       accepted before ``core_block`` rises, applied, answered OKAY and
+       cleared by the core reset.
+     - Moderate
+     - With the synchronizer cleared at once, ``core_block`` rises at
+       the first ``clk`` edge after the fall. The interface
+       specification, section 7, gives the shortest pulse that is sure
+       to block the slave.
+     - ``core_reset`` (pulses at both phases).
+   * - R5
+     - An ``aresetn`` pulse that spans no ``aclk`` edge now resets the
+       slave, while a master that samples its reset at ``aclk`` edges
+       does not see it, so a response that such a master still waits for
+       is dropped.
+     - Low
+     - None in the design. The interface specification, section 7, has
+       ``aresetn`` low across an ``aclk`` edge while a response may be
+       held, as AXI4 asks of a reset. The testbench's monitor samples
+       ``aresetn`` at ``aclk`` edges too, so such a pulse is run only
+       with the slave idle.
+     - ``axi_pulse``.

@@ -33,11 +33,14 @@ run at 25 MHz.
 3 Resets
 ========
 
-``rst_n`` and ``aresetn`` are asynchronous active-low inputs, each
-synchronized inside the block. They may be asserted and released in any
-order and at any time. A pulse of one ``clk`` cycle on ``rst_n`` is enough
-for a full core reset. The outcomes at the ports are given in the interface
-specification, section 7. After ``rst_n`` is released, the core accepts
+``rst_n`` and ``aresetn`` are asynchronous active-low inputs. Each clears
+its synchronizer inside the block at once and is released on its own clock.
+They may be asserted and released in any order and at any time. ``rst_n``
+must be low at a rising edge of ``clk`` that comes at least one ``clk``
+period after its fall, which a pulse of one ``clk`` cycle from a ``clk``
+register meets, and any ``aresetn`` pulse of one ``clk`` period or more is
+seen. The outcomes at the ports are given in the interface specification,
+section 7. After ``rst_n`` is released, the core accepts
 samples after about 10 ``clk`` cycles and AXI transfers after about 14; an
 AXI master that holds its valid signals as the protocol requires needs no
 wait of its own.
@@ -46,7 +49,9 @@ wait of its own.
 ======
 
 ``test_mode`` and ``scan_en`` are 0 in function. In scan shift both are 1 and
-``test_mode`` passes each reset port past its synchronizer. The block has 24
+``test_mode`` passes each reset port past its synchronizer. Both reset ports
+must be held high during shift, because they also clear the synchronizers'
+flops, which lie on chains. The block has 24
 scan chains, ``scan_in[23:0]`` to ``scan_out[23:0]``, each inside one clock
 domain, so no lockup latch is needed between them. Every flop in use is on a
 chain. The spare flops (section 6) are on none, with their clock and scan
@@ -188,8 +193,9 @@ layouts of the release run.
 * The port budgets: 2.9 ns outside every branch and symbol port, 8.0 ns
   each way on the AXI4-Lite port, and within the block the partition's
   budget above.
-* ``rst_n`` and ``aresetn`` as asynchronous active-low inputs (section 3),
-  and ``test_mode`` and ``scan_en`` at 0 in function (section 4).
+* ``rst_n`` and ``aresetn`` as asynchronous active-low inputs with the
+  shortest pulses of section 3, both high during scan shift, and
+  ``test_mode`` and ``scan_en`` at 0 in function (section 4).
 * The views of one release together: the ``combiner_eco`` views contain the
   ECO partition, those of ``combiner_meco`` the metal-only ECO's, and those
   of ``combiner`` the frozen one.

@@ -157,7 +157,7 @@ same cycle stays set.
 =====================
 
 Each partition window has 64 words. Reserved words read as zero and ignore
-writes. The word addresses are those of ``cfg_address``.
+writes. Fields not listed read as zero. The word addresses are those of ``cfg_address``.
 
 =======  =================  ======  ===========  ==============================================
 Word     Name               Access  Reset        Fields
@@ -200,6 +200,7 @@ that the slave samples at ``aclk`` edges.
 =========  =================================================  ==========
 State      Condition at the edge                              Next state
 =========  =================================================  ==========
+any        ``areset`` (section 7)                             IDLE
 IDLE       ``core_block`` or ``busy``                         IDLE
 IDLE       ``s_axi_awvalid`` and ``s_axi_wvalid``             WACCEPT
 IDLE       ``s_axi_arvalid``                                  RACCEPT
@@ -218,7 +219,7 @@ RRESP      ``s_axi_rready``                                   IDLE
 end of that state. A write wins over a read presented in the same cycle. A
 master that drops a valid before its ready breaks the AXI protocol, and the
 slave then takes the address and data present at the end of WACCEPT or
-RACCEPT. ``s_axi_bvalid`` is high in BRESP and ``s_axi_rvalid`` in RRESP,
+RACCEPT, unless ``areset`` is high at that edge. ``s_axi_bvalid`` is high in BRESP and ``s_axi_rvalid`` in RRESP,
 with the response and read data of the transfer. ``s_axi_rdata`` and
 ``s_axi_bresp`` hold their last values outside these states.
 
@@ -248,8 +249,20 @@ the last cycle of the response pulse.
 7 Resets
 ========
 
-A reset of one domain alone has the outcomes below. Cycle numbers are those
-of the core reset sequence in the plan, section 3.2.
+A reset of one domain alone has the outcomes below. Each reset port clears
+its synchronizer at once and is released on its clock (plan, section 3.2).
+``rst_n`` is low in cycles k to k+p-1, so the core reset sequence of the
+plan, section 3.2, has ``request`` high in cycles k to k+p+1. ``areset`` is the output
+of the ``aclk`` synchronizer, high from the fall of ``aresetn`` until the
+second ``aclk`` edge after its release.
+
+``rst_n`` must be low at a rising edge of ``clk`` that comes at least one
+``clk`` period after its fall. A pulse of one ``clk`` cycle from a ``clk``
+register meets this, and an asynchronous pulse of two ``clk`` periods always
+does. A shorter pulse that clears the synchronizer is still seen, but the
+slave may then accept a transfer presented just after it, and the core reset
+can clear that transfer's write. Any ``aresetn`` pulse of one ``clk`` period
+or longer is seen.
 
 ==================================  ============================================================
 Case                                Outcome
@@ -257,19 +270,22 @@ Case                                Outcome
 ``rst_n`` asserted                  From cycle k+1 the slave sees ``core_block`` at its next
                                     edge and accepts no new transfer. The core logic is in
                                     reset from cycle k+5, the partitions from k+6. Samples are
-                                    ignored and ``sym_*_valid`` is low while the core logic is
-                                    in reset. Every register of the top and the partitions
-                                    returns to its reset value.
+                                    ignored while the core logic is in reset, and
+                                    ``sym_*_valid`` is low from cycle k+6 until symbols of
+                                    samples taken after the release arrive. Every register of
+                                    the top and the partitions returns to its reset value.
 Transfer in flight at ``rst_n``     Answered with SLVERR (read data 0) unless its response
                                     pulse reached the slave first. A write accepted before the
                                     block may have been applied, and the reset then clears it.
-``rst_n`` released                  The core logic leaves reset in cycle k+p+8, the partitions
-                                    in k+p+9, and ``core_block`` falls in cycle k+p+12. A
-                                    transfer presented in the first cycle after the release is
-                                    accepted once the slave sees ``core_block`` low.
-``aresetn`` asserted                ``aresetn`` must be low across at least one ``aclk``
-                                    edge to be seen. The slave returns to IDLE with all its outputs low and
-                                    accepts nothing while ``areset`` is high. The data path
+``rst_n`` released                  The core logic leaves reset in cycle k+p+10, the
+                                    partitions in k+p+11, and ``core_block`` falls in cycle
+                                    k+p+14. A transfer presented in the first cycle after the
+                                    release is accepted once the slave sees ``core_block`` low.
+``aresetn`` asserted                The slave takes the reset at the latest at the first
+                                    ``aclk`` edge that comes one ``clk`` period or more after
+                                    ``aresetn`` falls. From that edge it is in IDLE with all
+                                    its outputs low, and while ``areset`` is high it takes
+                                    nothing from the bus and raises no request. The data path
                                     keeps running with its configuration. A request already
                                     handed to the register file completes, and its response
                                     is discarded.

@@ -98,7 +98,7 @@ in this specification and in the reference model.
 Operator         Meaning
 ===============  ============================================================
 ``a >>> s``      Arithmetic shift right, which rounds toward minus infinity
-``rnd(a, s)``    ``(a + 2**(s-1)) >>> s``, round half up
+``rnd(a, s)``    ``(a + 2**(s-1)) >>> s``, round half up, and ``a`` for s = 0
 ``sat_n(a)``     ``a`` clamped to the range -2\ :sup:`n-1` to
                  2\ :sup:`n-1` - 1
 ===============  ============================================================
@@ -152,15 +152,19 @@ facts (section 6 of the interface specification).
 
 Each clock domain has its own active-low reset port, ``rst_n`` for ``clk`` and
 ``aresetn`` for ``aclk``. Each port passes a two-stage ``reset_synchronizer``
-of its own clock. Every flop that has a reset is reset synchronously, through
-its D input, so reset assertion and release are both ordinary timed paths and
-no flop output changes between clock edges. Data pipeline registers whose
-contents are qualified by a valid bit have no reset.
+of its own clock, whose two flops the port clears at once. The first flop
+takes a constant 1, so the output is released at the second edge after the
+port rises. Every other flop that has a reset is reset synchronously, through
+its D input, from a synchronizer's output. It therefore takes the reset at
+the first edge after the port falls, however short the pulse, and no flop
+output behind the synchronizers changes between clock edges. Data pipeline
+registers whose contents are qualified by a valid bit have no reset.
 
 The core reset is ordered by ``reset_sequencer``, so that the AXI slave stops
 accepting transfers before any logic behind it enters reset, and starts again
 only after all of it has left reset. Let ``request`` be high in a ``clk``
-cycle when the second stage of the core synchronizer holds 0. The sequencer
+cycle when the output of the core synchronizer is 0, that is while ``rst_n``
+is low and in the two cycles after its release. The sequencer
 has these registers, none of them reset:
 
 =====================  =======================================================
@@ -178,12 +182,19 @@ sequencer and the synchronizer. ``branch_reset`` drives the partitions'
 ``rst_n`` pins, inverted. ``core_block`` goes to the AXI slave. If ``request``
 is high in cycles k to k+p-1 after a long idle time, ``core_block`` is high in
 cycles k+1 to k+p+11, ``core_reset`` in cycles k+5 to k+p+7, and the
-partitions are in reset in cycles k+6 to k+p+8. A one-cycle pulse on
-``rst_n`` therefore still gives four cycles of core reset and an eleven-cycle
-block, which every ``aclk`` edge pattern sees.
+partitions are in reset in cycles k+6 to k+p+8. For one cycle of ``request``,
+this is four cycles of core reset and a twelve-cycle block, which every
+``aclk`` edge pattern sees. A one-cycle pulse on ``rst_n`` gives three cycles
+of ``request``, so six cycles of core reset and a fourteen-cycle block.
+``rst_n`` must be low at a rising edge of ``clk`` that comes at least one
+``clk`` period after its fall, which a one-cycle pulse from a ``clk``
+register meets. ``core_block`` then stands at the first ``aclk`` edge that
+can take a transfer presented after the release.
 
 ``areset``, the output of the ``aclk`` synchronizer, resets the AXI slave
-alone. The outcomes seen at the ports are given in the interface
+alone, so the slave drops its outputs at the first ``aclk`` edge after
+``aresetn`` falls and takes nothing from the bus until the second edge after
+its release. The outcomes seen at the ports are given in the interface
 specification, section 7.
 
 3.3 Modes
@@ -298,7 +309,7 @@ Cycle  Register
 12     e_I = sat_12(rnd(e_rot_I cos - e_rot_Q sin, 14)),
        e_Q = sat_12(rnd(e_rot_Q cos + e_rot_I sin, 14)), with the trig of
        cycle 7 carried along
-12     prop = pd >>> kp_shift; integ and mse updated (below)
+12     prop = rnd(pd, kp_shift); integ and mse updated (below)
 13     Error broadcast register, midway between the two partitions
 13     phase updated (below)
 =====  ====================================================================
@@ -329,10 +340,15 @@ every constellation fills about ±1.0 in Q.14.
 The phase tracker updates on valid symbols only, and only while its
 ``track_enable`` bit is set (read in the cycle of each update):
 
-* integ (24 bits, cycle 12) = sat_24(integ + (pd >>> ki_shift)), from pd of
+* integ (24 bits, cycle 12) = sat_24(integ + rnd(pd, ki_shift)), from pd of
   cycle 11,
-* phase (16 bits, cycle 13) = phase + prop + (integ >>> 8), modulo 65536, from
-  prop and integ of cycle 12.
+* phase (16 bits, cycle 13) = phase + prop + rnd(integ, 8), modulo 65536,
+  from prop and integ of cycle 12.
+
+Every shift of the loop rounds to nearest. The direct taps and the NCO can
+both take up a phase error, so while the taps adapt they hold pd at zero
+mean. A floor shift would then take half a step off every update, and the
+integral would ramp without end.
 
 The MSE estimator keeps a 32-bit unsigned mse, updated in cycle 12 on each
 valid symbol from q of cycle 11::
