@@ -112,9 +112,12 @@ The findings are listed in the following table.
        while a running neighbour samples it.
      - Serious
      - Every reset acts through the D input of its flops, so assertion is an
-       ordinary timed path. No flop has a clear pin driven by logic.
+       ordinary timed path. Only the four flops of the two reset
+       synchronizers have their clear pins driven, each pair by its own
+       port, and their outputs reach D inputs alone.
      - Sign-off timing in ``func``; ``scripts/check_reset_pins.py`` on the
-       netlists of both levels.
+       netlists of both levels, which fails on a synchronizer flop tied
+       high or cleared by the other port.
    * - 11
      - After ``aresetn`` alone, a window read from before the reset returned
        its data as the answer to a new read.

@@ -7,11 +7,15 @@
 checks that the asynchronous clear and set pin of every flip-flop and latch
 is held at its inactive level by a tie cell or a literal constant, directly
 or through buffers and inverters. Every reset of the design acts through D,
-so nothing else may reach these pins. Exits 1 if a pin is driven otherwise,
-or if the check cannot run."""
+so nothing else may reach these pins. The flops of a reset synchronizer,
+named by --port-clear PATTERN=PORT, are the exception: their clear pins
+must be driven by that input port of the top and by nothing else. Exits 1
+if a pin is driven otherwise, if a pattern matches no flop, or if the check
+cannot run."""
 
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 import time
@@ -435,17 +439,29 @@ class Design:
 # ============================================================================
 # Check
 # ============================================================================
-def check(path, cells):
+def port_clear_rule(name, rules):
+    """Returns the port that must clear the flop of this instance, or None."""
+    bare = name.lstrip("\\")
+    for pattern, port in rules:
+        if fnmatch.fnmatchcase(bare, pattern):
+            return port
+    return None
+
+
+def check(path, cells, rules=(), rule_tops=()):
     modules = read_netlist(path)
     design = Design(modules, cells)
     children = {cell for module in modules.values() for cell, _, _ in module.instances}
     tops = [name for name in modules if name not in children]
+    if rule_tops and not set(tops) & set(rule_tops):
+        rules = ()
 
     sequential = collections.Counter()
     pins = collections.Counter()
     held = collections.Counter()
     tie_cells = set()
     buffered = 0
+    port_cleared = collections.Counter()
     faults = []
     for module in modules.values():
         for cell, name, connections in module.instances:
@@ -460,6 +476,15 @@ def check(path, cells):
                     faults.append(f"{module.name}: {cell} {name} pin {pin} is open")
                     continue
                 value, source, buffers = design.resolve(module, bits[0])
+                port = port_clear_rule(name, rules) if kind == "clear" else None
+                if port is not None:
+                    if value is None and source == f"input port {port}":
+                        port_cleared[port] += 1
+                    else:
+                        verb = "driven" if value is None else "held"
+                        faults.append(f"{module.name}: {cell} {name} pin {pin} is {verb} by {source}, "
+                                      f"not by input port {port}")
+                    continue
                 if value is None:
                     faults.append(f"{module.name}: {cell} {name} pin {pin} is driven by {source}")
                 elif inactive is not None and value != inactive:
@@ -478,6 +503,13 @@ def check(path, cells):
     print(f"{prefix}   {pins['clear']} clear pins and {pins['preset']} set pins")
     for source, count in sorted(held.items()):
         print(f"{prefix}   {count} held inactive by {source}")
+    for port, count in sorted(port_cleared.items()):
+        print(f"{prefix}   {count} synchronizer clear pins driven by input port {port}")
+    for pattern, port in rules:
+        matched = sum(1 for module in modules.values() for _, name, _ in module.instances
+                      if fnmatch.fnmatchcase(name.lstrip("\\"), pattern))
+        if matched == 0:
+            faults.append(f"--port-clear {pattern} matches no instance")
     print(f"{prefix}   driver cells at the pins: {len(tie_cells)}, "
           f"pins reached through buffers or inverters: {buffered}")
     if design.unknown:
@@ -497,6 +529,10 @@ def check(path, cells):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file of the cells")
+    parser.add_argument("--port-clear", action="append", default=[], metavar="PATTERN=PORT",
+                        help="flops whose instance name matches PATTERN are cleared by input PORT")
+    parser.add_argument("--top", action="append", default=[], metavar="NAME",
+                        help="apply --port-clear only to netlists with this top (repeatable)")
     parser.add_argument("netlists", nargs="+", help="gate netlists in Verilog")
     try:
         args = parser.parse_args()
@@ -507,8 +543,14 @@ def main():
     passed = True
     try:
         cells = read_liberty(args.liberty)
+        rules = []
+        for rule in args.port_clear:
+            pattern, _, port = rule.partition("=")
+            if not pattern or not port:
+                raise ValueError(f"--port-clear {rule!r} is not PATTERN=PORT")
+            rules.append((pattern, port))
         for path in args.netlists:
-            passed = check(path, cells) and passed
+            passed = check(path, cells, rules, args.top) and passed
     except (CheckError, OSError, ValueError) as error:
         print(f"check_reset_pins: cannot run: {error}")
         print("check_reset_pins: FAIL")
