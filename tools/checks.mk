@@ -71,5 +71,10 @@ $(CHECKS_OUT)/netlist/combiner.v: $(CHECKS_RTL)
 # Any gate netlist of either level can be named here instead.
 RESET_PIN_NETLISTS ?= $(CHECKS_OUT)/netlist/branch.v $(CHECKS_OUT)/netlist/combiner.v
 
+# The flops of both reset synchronizers of the top are cleared by their own
+# ports. Every other clear pin must be tied.
+RESET_PIN_RULES ?= --top combiner --port-clear 'u_core_reset_synchronizer.stage*=rst_n' \
+                   --port-clear 'u_axi_reset_synchronizer.stage*=aresetn'
+
 reset-pins: $(RESET_PIN_NETLISTS)
-	$(CHECKS_PYTHON) scripts/check_reset_pins.py $(addprefix --liberty ,$(CHECKS_LIBERTY)) $^
+	$(CHECKS_PYTHON) scripts/check_reset_pins.py $(addprefix --liberty ,$(CHECKS_LIBERTY)) $(RESET_PIN_RULES) $^
