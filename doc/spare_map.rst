@@ -168,48 +168,48 @@ The top's groups are given in the following table.
      - Cells
      - In use
    * - ``spare_00``
-     - 86.0
-     - 79.9
-     - 17
-     - none
-   * - ``spare_01``
-     - 221.2
-     - 80.4
-     - 17
-     - none
-   * - ``spare_02``
-     - 360.6
-     - 82.2
-     - 17
-     - none
-   * - ``spare_03``
-     - 493.8
-     - 81.3
-     - 17
-     - none
-   * - ``spare_04``
-     - 629.3
-     - 81.3
-     - 17
-     - none
-   * - ``spare_05``
-     - 765.2
+     - 85.8
      - 80.8
      - 17
      - none
+   * - ``spare_01``
+     - 222.7
+     - 81.5
+     - 17
+     - none
+   * - ``spare_02``
+     - 359.4
+     - 81.0
+     - 17
+     - none
+   * - ``spare_03``
+     - 495.2
+     - 82.4
+     - 17
+     - none
+   * - ``spare_04``
+     - 631.3
+     - 82.8
+     - 17
+     - none
+   * - ``spare_05``
+     - 769.1
+     - 80.2
+     - 17
+     - none
    * - ``spare_06``
-     - 907.5
-     - 80.4
+     - 902.4
+     - 81.7
      - 17
      - none
    * - ``spare_07``
-     - 1042.0
-     - 81.3
+     - 1035.8
+     - 80.2
      - 17
      - none
    * - ``spare_08``
-     - 1174.7
-     - 81.0
+     - 1177.4
+     - 81.7
      - 17
      - none
    * - ``spare_09``
@@ -218,162 +218,162 @@ The top's groups are given in the following table.
      - 17
      - none
    * - ``spare_10``
-     - 1446.8
-     - 83.7
+     - 1448.8
+     - 82.8
      - 17
      - none
    * - ``spare_11``
-     - 1587.1
-     - 80.6
+     - 1585.0
+     - 81.7
      - 17
      - none
    * - ``spare_12``
-     - 1723.4
-     - 81.5
+     - 1723.8
+     - 83.0
      - 17
      - none
    * - ``spare_13``
-     - 1858.2
-     - 81.0
+     - 1857.5
+     - 79.3
      - 17
      - none
    * - ``spare_14``
-     - 1993.1
-     - 84.6
+     - 1995.7
+     - 82.6
      - 17
      - none
    * - ``spare_15``
-     - 2130.4
-     - 81.9
+     - 2134.3
+     - 83.3
      - 17
      - none
    * - ``spare_16``
-     - 2265.5
-     - 80.8
+     - 2266.8
+     - 80.2
      - 17
      - none
    * - ``spare_17``
-     - 2402.2
-     - 80.6
+     - 2402.8
+     - 81.9
      - 17
      - none
    * - ``spare_18``
-     - 2538.5
-     - 81.0
+     - 2543.1
+     - 83.3
      - 17
      - none
    * - ``spare_19``
-     - 2682.0
+     - 2678.9
      - 81.3
      - 17
      - none
    * - ``spare_20``
-     - 83.9
-     - 217.3
+     - 87.3
+     - 218.9
      - 17
      - none
    * - ``spare_21``
-     - 217.5
-     - 217.8
-     - 17
-     - none
-   * - ``spare_22``
-     - 360.7
-     - 215.3
-     - 17
-     - none
-   * - ``spare_23``
-     - 493.0
-     - 218.2
-     - 17
-     - none
-   * - ``spare_24``
-     - 628.4
-     - 217.4
-     - 17
-     - none
-   * - ``spare_25``
-     - 772.3
-     - 218.0
-     - 17
-     - none
-   * - ``spare_26``
-     - 902.6
-     - 216.2
-     - 17
-     - none
-   * - ``spare_27``
-     - 1044.7
-     - 217.3
-     - 17
-     - none
-   * - ``spare_28``
-     - 1177.3
-     - 216.0
-     - 17
-     - none
-   * - ``spare_29``
-     - 1315.8
-     - 217.6
-     - 17
-     - none
-   * - ``spare_30``
-     - 1448.2
-     - 218.2
-     - 17
-     - none
-   * - ``spare_31``
-     - 1583.9
-     - 216.5
-     - 17
-     - none
-   * - ``spare_32``
-     - 1723.2
+     - 221.9
      - 215.6
      - 17
      - none
-   * - ``spare_33``
-     - 1857.0
-     - 217.1
+   * - ``spare_22``
+     - 357.8
+     - 215.6
      - 17
      - none
-   * - ``spare_34``
-     - 1995.2
-     - 215.8
+   * - ``spare_23``
+     - 497.0
+     - 217.4
      - 17
      - none
-   * - ``spare_35``
-     - 2131.9
+   * - ``spare_24``
+     - 629.8
      - 216.2
      - 17
      - none
-   * - ``spare_36``
-     - 2267.9
+   * - ``spare_25``
+     - 768.4
      - 217.8
      - 17
      - none
+   * - ``spare_26``
+     - 905.1
+     - 218.5
+     - 17
+     - none
+   * - ``spare_27``
+     - 1041.2
+     - 216.0
+     - 17
+     - none
+   * - ``spare_28``
+     - 1178.1
+     - 217.1
+     - 17
+     - none
+   * - ``spare_29``
+     - 1314.5
+     - 216.2
+     - 17
+     - none
+   * - ``spare_30``
+     - 1448.8
+     - 216.5
+     - 17
+     - none
+   * - ``spare_31``
+     - 1586.8
+     - 218.7
+     - 17
+     - none
+   * - ``spare_32``
+     - 1722.0
+     - 215.1
+     - 17
+     - none
+   * - ``spare_33``
+     - 1862.3
+     - 217.3
+     - 17
+     - none
+   * - ``spare_34``
+     - 1995.9
+     - 215.6
+     - 17
+     - none
+   * - ``spare_35``
+     - 2131.0
+     - 218.5
+     - 17
+     - none
+   * - ``spare_36``
+     - 2267.1
+     - 216.9
+     - 17
+     - none
    * - ``spare_37``
-     - 2405.0
-     - 218.2
+     - 2407.8
+     - 216.9
      - 17
      - none
    * - ``spare_38``
      - 2539.3
-     - 217.1
+     - 218.7
      - 17
      - none
    * - ``spare_39``
-     - 2679.5
+     - 2681.7
      - 217.3
      - 17
      - none
    * - ``spare_40``
-     - 2490.1
-     - 185.8
+     - 2485.6
+     - 170.9
      - 17
      - none
    * - ``spare_41``
-     - 2491.1
-     - 141.5
+     - 2490.8
+     - 128.4
      - 17
      - none
