@@ -841,3 +841,14 @@ name the run that made them.
        ``aresetn`` at ``aclk`` edges too, so such a pulse is run only
        with the slave idle.
      - ``axi_pulse``.
+   * - R6
+     - Sign-off's mutant check on the repaired top leaves one survivor:
+       ``rst_n`` stuck at 1 at the test-mode input of the core
+       synchronizer's bypass mux. The pin acts only with ``test_mode``
+       high, which no functional run can set.
+     - Low
+     - None in the design. The testbench holds ``test_mode`` at 0, and the
+       scan shift simulation holds both reset ports high, so no run of
+       the project sees this pin. The mutant check passes at its bar
+       (29 of 30, run 21), and the survivor is listed in the README.
+     - Not covered.

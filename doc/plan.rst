@@ -602,9 +602,12 @@ insertion delay, flat timing across both levels and the decision-error loop.
 The RTL was frozen at commit 0591666, the change to two taps, for
 releases 1.0 and 1.0.1. Release 1.1 reopened it for power, on the
 per-instance power report of release 1.0.1, and froze it again at commit
-fe51b47, which changes the delay buffer alone. Later RTL changes need a
-reason from a report, a review or a failing test, and a change after the
-partition's sign-off is made as an ECO on its database.
+fe51b47, which changes the delay buffer alone. Release 1.4 reopened the
+top alone, for two failing tests of its resets and phase loop, and froze it
+at commit 7ac044e; the top was laid out anew, and the partition kept its
+RTL and database. Later RTL changes need a reason from a report, a review or
+a failing test, and a change after the partition's sign-off is made as an
+ECO on its database.
 
 The partition's signal pins stand at the positions of the release 1.0.1
 layout, which a generated file of the flow holds.
