@@ -726,8 +726,9 @@ given in the following table; figures name the run that made them.
        the fill. Clock trees of 4x and 8x buffers sized to their load cut
        the top from 26.07 to 25.63 mW; placement without timing-driven
        buffering and a looser transition limit did not go lower.
-     - Not met: 25.63 mW at sign-off (run 20), listed in
-       ``signoff/pending`` and the README.
+     - Not met: 25.63 mW at sign-off in run 20, 25.97 mW with the
+       repaired top in run 21, listed in ``signoff/pending`` and the
+       README.
    * - S5
      - Fill trades against timing and density with no room on either
        side.
@@ -738,8 +739,8 @@ given in the following table; figures name the run that made them.
        +0.080 ns), the top's from a 0.2 ns setup margin (+0.141 ns).
        Denser fill in tiles without kept nets is not built.
      - Flat timing with the fill at the grade's pair; sign-off's density
-       check at ``combiner_150`` passes, but Activ (35.43%) and Metal4
-       (35.95%) lie under the one-point margin, listed in
+       check at ``combiner_150`` passes, but Activ (35.51%) and Metal3
+       (35.97%) lie under the one-point margin (run 21), listed in
        ``signoff/pending``.
    * - S6
      - ``regimes`` passes on RTL whose FIR coefficient operand of one

@@ -324,3 +324,18 @@ exist at that stage.
      - 0
      - partition core 703,170; die 3,916,500
      - ``20-grade-150-closure.rst``
+   * - 21
+     - combiner, combiner_eco, combiner_meco, combiner_150
+     - 7ac044e
+     - The top laid out anew from the repaired RTL (reset synchronizers
+       cleared at once, phase loop rounded to nearest), every partition
+       rebuilt to its earlier MD5; whole sign-off in the working checkout:
+       SIGNOFF PASS at all eight levels, the tops recorded with
+       ``--record``
+     - combiner +0.463 (sign-off), flow +0.039
+     - 0
+     - combiner +0.110 (sign-off), flow +0.036
+     - 0
+     - 0
+     - combiner cells 420,366
+     - ``21-reset-loop-repair.rst``
