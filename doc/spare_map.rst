@@ -168,212 +168,212 @@ The top's groups are given in the following table.
      - Cells
      - In use
    * - ``spare_00``
-     - 85.8
-     - 80.8
+     - 83.6
+     - 81.9
      - 17
      - none
    * - ``spare_01``
-     - 222.7
-     - 81.5
+     - 224.6
+     - 80.2
      - 17
      - none
    * - ``spare_02``
-     - 359.4
-     - 81.0
+     - 359.3
+     - 83.5
      - 17
      - none
    * - ``spare_03``
-     - 495.2
+     - 493.0
      - 82.4
      - 17
      - none
    * - ``spare_04``
-     - 631.3
-     - 82.8
+     - 629.6
+     - 81.5
      - 17
      - none
    * - ``spare_05``
-     - 769.1
-     - 80.2
+     - 767.9
+     - 80.4
      - 17
      - none
    * - ``spare_06``
-     - 902.4
-     - 81.7
+     - 904.9
+     - 81.5
      - 17
      - none
    * - ``spare_07``
-     - 1035.8
-     - 80.2
+     - 1039.8
+     - 81.5
      - 17
      - none
    * - ``spare_08``
-     - 1177.4
-     - 81.7
+     - 1177.8
+     - 80.4
      - 17
      - none
    * - ``spare_09``
-     - 1312.0
-     - 82.2
+     - 1312.2
+     - 80.8
      - 17
      - none
    * - ``spare_10``
-     - 1448.8
-     - 82.8
-     - 17
-     - none
-   * - ``spare_11``
-     - 1585.0
-     - 81.7
-     - 17
-     - none
-   * - ``spare_12``
-     - 1723.8
-     - 83.0
-     - 17
-     - none
-   * - ``spare_13``
-     - 1857.5
-     - 79.3
-     - 17
-     - none
-   * - ``spare_14``
-     - 1995.7
-     - 82.6
-     - 17
-     - none
-   * - ``spare_15``
-     - 2134.3
-     - 83.3
-     - 17
-     - none
-   * - ``spare_16``
-     - 2266.8
+     - 1448.9
      - 80.2
      - 17
      - none
+   * - ``spare_11``
+     - 1588.3
+     - 79.5
+     - 17
+     - none
+   * - ``spare_12``
+     - 1721.1
+     - 82.6
+     - 17
+     - none
+   * - ``spare_13``
+     - 1859.3
+     - 81.3
+     - 17
+     - none
+   * - ``spare_14``
+     - 1995.0
+     - 81.5
+     - 17
+     - none
+   * - ``spare_15``
+     - 2131.7
+     - 80.6
+     - 17
+     - none
+   * - ``spare_16``
+     - 2266.1
+     - 82.8
+     - 17
+     - none
    * - ``spare_17``
-     - 2402.8
-     - 81.9
+     - 2403.7
+     - 81.3
      - 17
      - none
    * - ``spare_18``
-     - 2543.1
-     - 83.3
+     - 2541.4
+     - 79.3
      - 17
      - none
    * - ``spare_19``
-     - 2678.9
+     - 2679.3
      - 81.3
      - 17
      - none
    * - ``spare_20``
-     - 87.3
-     - 218.9
-     - 17
-     - none
-   * - ``spare_21``
-     - 221.9
-     - 215.6
-     - 17
-     - none
-   * - ``spare_22``
-     - 357.8
-     - 215.6
-     - 17
-     - none
-   * - ``spare_23``
-     - 497.0
-     - 217.4
-     - 17
-     - none
-   * - ``spare_24``
-     - 629.8
-     - 216.2
-     - 17
-     - none
-   * - ``spare_25``
-     - 768.4
-     - 217.8
-     - 17
-     - none
-   * - ``spare_26``
-     - 905.1
-     - 218.5
-     - 17
-     - none
-   * - ``spare_27``
-     - 1041.2
+     - 86.5
      - 216.0
      - 17
      - none
-   * - ``spare_28``
-     - 1178.1
-     - 217.1
+   * - ``spare_21``
+     - 220.9
+     - 219.6
      - 17
      - none
-   * - ``spare_29``
-     - 1314.5
-     - 216.2
+   * - ``spare_22``
+     - 358.0
+     - 218.0
      - 17
      - none
-   * - ``spare_30``
-     - 1448.8
+   * - ``spare_23``
+     - 494.8
+     - 217.3
+     - 17
+     - none
+   * - ``spare_24``
+     - 631.1
+     - 216.9
+     - 17
+     - none
+   * - ``spare_25``
+     - 767.1
      - 216.5
      - 17
      - none
-   * - ``spare_31``
-     - 1586.8
+   * - ``spare_26``
+     - 904.0
+     - 216.9
+     - 17
+     - none
+   * - ``spare_27``
+     - 1043.3
+     - 217.8
+     - 17
+     - none
+   * - ``spare_28``
+     - 1177.9
      - 218.7
+     - 17
+     - none
+   * - ``spare_29``
+     - 1312.5
+     - 218.0
+     - 17
+     - none
+   * - ``spare_30``
+     - 1449.4
+     - 214.9
+     - 17
+     - none
+   * - ``spare_31``
+     - 1585.6
+     - 216.9
      - 17
      - none
    * - ``spare_32``
-     - 1722.0
-     - 215.1
+     - 1718.6
+     - 217.1
      - 17
      - none
    * - ``spare_33``
-     - 1862.3
-     - 217.3
-     - 17
-     - none
-   * - ``spare_34``
-     - 1995.9
-     - 215.6
-     - 17
-     - none
-   * - ``spare_35``
-     - 2131.0
+     - 1860.9
      - 218.5
      - 17
      - none
+   * - ``spare_34``
+     - 1994.4
+     - 215.3
+     - 17
+     - none
+   * - ``spare_35``
+     - 2129.8
+     - 216.7
+     - 17
+     - none
    * - ``spare_36``
-     - 2267.1
-     - 216.9
+     - 2267.6
+     - 215.1
      - 17
      - none
    * - ``spare_37``
-     - 2407.8
-     - 216.9
+     - 2405.9
+     - 215.3
      - 17
      - none
    * - ``spare_38``
-     - 2539.3
-     - 218.7
+     - 2541.9
+     - 216.7
      - 17
      - none
    * - ``spare_39``
-     - 2681.7
-     - 217.3
+     - 2678.5
+     - 217.6
      - 17
      - none
    * - ``spare_40``
-     - 2485.6
-     - 170.9
+     - 2492.7
+     - 179.8
      - 17
      - none
    * - ``spare_41``
-     - 2490.8
-     - 128.4
+     - 2489.0
+     - 133.3
      - 17
      - none

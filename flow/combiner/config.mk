@@ -97,7 +97,11 @@ export POST_PDN_TCL         = $(COMMON)/floorplan_export.tcl
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.62
+# The strip is filled to about 55%, and a target of 0.62 spread its cells
+# further than routing needs. At 0.70 the clk tree and the data nets are
+# shorter: in run 22 the top's own power fell from 23.106 to 22.877 mW, with
+# setup +0.512 against +0.463 ns at sign-off.
+export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/scan_stitch.tcl
