@@ -225,7 +225,12 @@ $(handoff_work_$(1))/$(2)_$(3).readback.rpt: $(handoff_work_$(1))/$(2).published
 	  $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SDC_TCL) \
 	  > $(handoff_work_$(1))/$(2)_$(3).readback.log 2>&1 || \
 	  { tail -20 $(handoff_work_$(1))/$(2)_$(3).readback.log; exit 1; }
-	diff $(handoff_work_$(1))/$(2)_$(3).resolve.rpt $$@.new > $(handoff_work_$(1))/$(2)_$(3).readback.diff || \
+	# Endpoints of equal slack may come in either order, so the lines are
+	# compared sorted.
+	sort $(handoff_work_$(1))/$(2)_$(3).resolve.rpt > $(handoff_work_$(1))/$(2)_$(3).resolve.sorted
+	sort $$@.new > $(handoff_work_$(1))/$(2)_$(3).readback.sorted
+	diff $(handoff_work_$(1))/$(2)_$(3).resolve.sorted $(handoff_work_$(1))/$(2)_$(3).readback.sorted \
+	  > $(handoff_work_$(1))/$(2)_$(3).readback.diff || \
 	  { head -20 $(handoff_work_$(1))/$(2)_$(3).readback.diff; \
 	    echo "handoff: the hand-off SDC of $(1) times differently from mode $(2) at $(3)." >&2; exit 1; }
 	mv $$@.new $$@
