@@ -339,3 +339,19 @@ exist at that stage.
      - 0
      - combiner cells 420,366
      - ``21-reset-loop-repair.rst``
+   * - 22
+     - combiner, combiner_eco, combiner_meco, combiner_150
+     - eeea57f
+     - The top's placement density target 0.70 in place of 0.62, for its
+       own power with the fill; trials at 0.66 and 0.70 and of the sink
+       clustering diameter; the grade's top keeps 0.62 (at 0.70 one net
+       had partial parasitics); whole sign-off of the four tops in the
+       working checkout: SIGNOFF PASS
+     - combiner +0.512 (sign-off); flow -0.002 on ``scan_en`` (flow
+       constraints only)
+     - 0
+     - combiner +0.110 (sign-off)
+     - 0
+     - 0
+     - combiner cells 419,703
+     - ``22-top-placement-density.rst``

@@ -48,19 +48,19 @@ branch_meco,synth_cells,18646
 branch_meco,timed_endpoints,5614
 branch_meco,wire_length_um,902908
 combiner,bench_cycles_per_symbol,2
-combiner,cell_area_um2,420366
+combiner,cell_area_um2,419703
 combiner,core_area_um2,711726
 combiner,die_area_um2,3.77196e+06
 combiner,excepted_endpoints,118
 combiner,exceptions,4
-combiner,hold_slack_ns,0.109502
+combiner,hold_slack_ns,0.110455
 combiner,max_delays_ns,47.272
 combiner,period_ns,7.272
-combiner,power_mw,106.182
-combiner,setup_slack_ns,0.463324
+combiner,power_mw,105.953
+combiner,setup_slack_ns,0.512101
 combiner,synth_cells,27173
 combiner,timed_endpoints,10068
-combiner,wire_length_um,1.60344e+06
+combiner,wire_length_um,1.57879e+06
 combiner_150,bench_cycles_per_symbol,2
 combiner_150,cell_area_um2,435182
 combiner_150,core_area_um2,715106
@@ -76,30 +76,30 @@ combiner_150,synth_cells,27354
 combiner_150,timed_endpoints,10068
 combiner_150,wire_length_um,1.62631e+06
 combiner_eco,bench_cycles_per_symbol,2
-combiner_eco,cell_area_um2,420366
+combiner_eco,cell_area_um2,419703
 combiner_eco,core_area_um2,711726
 combiner_eco,die_area_um2,3.77196e+06
 combiner_eco,excepted_endpoints,118
 combiner_eco,exceptions,4
-combiner_eco,hold_slack_ns,0.109502
+combiner_eco,hold_slack_ns,0.110455
 combiner_eco,max_delays_ns,47.272
 combiner_eco,period_ns,7.272
-combiner_eco,power_mw,108.851
-combiner_eco,setup_slack_ns,0.463324
+combiner_eco,power_mw,108.622
+combiner_eco,setup_slack_ns,0.512101
 combiner_eco,synth_cells,27173
 combiner_eco,timed_endpoints,10068
-combiner_eco,wire_length_um,1.60344e+06
+combiner_eco,wire_length_um,1.57879e+06
 combiner_meco,bench_cycles_per_symbol,2
-combiner_meco,cell_area_um2,420366
+combiner_meco,cell_area_um2,419703
 combiner_meco,core_area_um2,711726
 combiner_meco,die_area_um2,3.77196e+06
 combiner_meco,excepted_endpoints,118
 combiner_meco,exceptions,4
-combiner_meco,hold_slack_ns,0.109502
+combiner_meco,hold_slack_ns,0.110455
 combiner_meco,max_delays_ns,47.272
 combiner_meco,period_ns,7.272
-combiner_meco,power_mw,108.965
-combiner_meco,setup_slack_ns,0.463324
+combiner_meco,power_mw,108.736
+combiner_meco,setup_slack_ns,0.512101
 combiner_meco,synth_cells,27173
 combiner_meco,timed_endpoints,10068
-combiner_meco,wire_length_um,1.60344e+06
+combiner_meco,wire_length_um,1.57879e+06

@@ -39,6 +39,14 @@ export DIE_AREA  =
 export CORE_AREA =
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The grade keeps the density target of 0.62. At the top's 0.70 the router
+# left one net (_08012_) with a Metal2 stub of 5 nm at an off-grid via,
+# which sign-off's extraction reads as partial parasitics (run 22).
+export PLACE_DENSITY = 0.62
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # The top's own arithmetic (the derotated error into the MSE squarer, the
