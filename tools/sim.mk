@@ -75,7 +75,7 @@ sim-verilator: $(SIM_OUT)/verilator/V$(SIM_TOP)
 # models, zero delays) in place of the RTL. Both must end in BENCH PASS.
 SIM_CASE      ?= regimes
 SIM_NETLIST   ?=
-SIM_CASES_DIR := $(call sim_json,[w for p in d['bench']['plusargs'] for w in p.split() if w.startswith('+cases=')][0][7:])
+SIM_CASES_DIR  = $(call sim_json,' '.join(sorted({w[7:] for p in d['bench']['plusargs'] for w in p.split() if w.startswith('+cases=')})))
 SIM_PACKAGE   := $(call sim_json,d['files'][0])
 SIM_BENCH     := $(call sim_json,' '.join(d['bench']['files']))
 
@@ -91,6 +91,7 @@ endef
 sim-case:
 	@test -n "$(SIM_NETLIST)" || { echo "SIM_NETLIST is not set."; exit 1; }
 	@test -f "$(SIM_NETLIST)" || { echo "No netlist $(SIM_NETLIST)."; exit 1; }
+	@test $(words $(SIM_CASES_DIR)) -eq 1 || { echo "$(SIM_DESIGN) gives no single +cases= folder."; exit 1; }
 	@mkdir -p $(SIM_OUT)/case
 	@printf '%s\n' $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_OUT)/case/rtl.f
 	@printf '%s\n' $(SIM_MODELS) $(SIM_PACKAGE) $(SIM_NETLIST) $(SIM_BENCH) > $(SIM_OUT)/case/netlist.f
