@@ -355,3 +355,16 @@ exist at that stage.
      - 0
      - combiner cells 419,703
      - ``22-top-placement-density.rst``
+   * - 23
+     - all eight levels
+     - 3526309
+     - Whole ``make signoff`` from an empty build folder in the working
+       checkout: SIGNOFF PASS at all eight levels, every final DEF and GDS
+       equal to runs 21 and 22
+     - combiner +0.512 (sign-off)
+     - 0
+     - combiner +0.110 (sign-off)
+     - 0
+     - 0
+     - combiner cells 419,703
+     - ``23-rebuild.rst``
