@@ -15,7 +15,8 @@ THREADS=8`` ran at commit 3526309 from an empty build folder, in the
 working checkout, with the developer's environment (not a fresh clone with
 an empty HOME, which the release record needs). It started at 03:59 and
 ended at 07:46 (227 minutes), with exit status 2, from the
-equivalence jobs at its end that are listed as open (section 4).
+steps at its end whose misses are listed as open: power with the fill at
+``combiner_150`` (section 3) and three equivalence jobs (section 4).
 
 ==============  ===========  ===============  ===============
 Level           Sign-off at  Verdict          Checks passed
