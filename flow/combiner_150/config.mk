@@ -32,19 +32,20 @@ MODE_SDCS       = $(PROJECT_DIR)/constraints/combiner_150/func.sdc $(PROJECT_DIR
 # Floorplan
 # ----------------------------------------------------------------------------
 # The grade's partition has an outline of its own (see the partition's
-# settings), so the die is derived again from its abstract and the strip's
+# settings), so the die was derived again from its abstract and the strip's
 # cells: four partitions and three channels of 40 um across, the keep-out
-# and the strip at 55% up, then made 2:1. Pins keep their order and edges.
-export DIE_AREA  =
-export CORE_AREA =
+# and the strip at 55% up, then made 2:1. The outline that derivation gave
+# for the grade's first netlist stands here, as the released top's does, so
+# that the die that the integration notes give holds when the top's logic
+# changes. Pins keep their order and edges.
+export DIE_AREA  = 0 0 2800.32 1398.60
+export CORE_AREA = 10.08 11.34 2790.24 1387.26
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The grade keeps the density target of 0.62. At the top's 0.70 the router
-# left one net (_08012_) with a Metal2 stub of 5 nm at an off-grid via,
-# which sign-off's extraction reads as partial parasitics (run 22).
-export PLACE_DENSITY = 0.62
+# The grade takes the top's density target of 0.70 (see the top's
+# settings).
 
 # ----------------------------------------------------------------------------
 # Timing repair
