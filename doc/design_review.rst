@@ -725,10 +725,12 @@ given in the following table; figures name the run that made them.
      - The top's own logic is held to 25.29 mW in the power summary with
        the fill. Clock trees of 4x and 8x buffers sized to their load cut
        the top from 26.07 to 25.63 mW; placement without timing-driven
-       buffering and a looser transition limit did not go lower.
-     - Not met: 25.63 mW at sign-off in run 20, 25.97 mW with the
-       repaired top in run 21, listed in ``signoff/pending`` and the
-       README.
+       buffering, a looser transition limit and placement density
+       targets of 0.75 and 0.80 did not go lower; the die held at
+       2,800.32 x 1,398.60 um with a density target of 0.70 gave
+       25.52 mW.
+     - Not met: 25.52 mW at sign-off and 25.61 mW with the fill as
+       drawn (run 24), listed in ``signoff/pending`` and the README.
    * - S5
      - Fill trades against timing and density with no room on either
        side.
@@ -739,9 +741,8 @@ given in the following table; figures name the run that made them.
        +0.080 ns), the top's from a 0.2 ns setup margin (+0.141 ns).
        Denser fill in tiles without kept nets is not built.
      - Flat timing with the fill at the grade's pair; sign-off's density
-       check at ``combiner_150`` passes, but Activ (35.51%) and Metal3
-       (35.97%) lie under the one-point margin (run 21), listed in
-       ``signoff/pending``.
+       check at ``combiner_150`` passes, but Activ (35.45%) lies under
+       the one-point margin (run 24), listed in ``signoff/pending``.
    * - S6
      - ``regimes`` passes on RTL whose FIR coefficient operand of one
        product is taken unsigned; ``workload`` and ``adapt`` fail on it.

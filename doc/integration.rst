@@ -238,7 +238,7 @@ Level              Contents                             Runs        Commit
 Release 1.4, under way, adds the grade ``branch_150`` and ``combiner_150``:
 ``clk`` at 150 MHz (6.666 ns) and ``aclk`` at 75 MHz (13.332 ns),
 75 Mbaud, with the metal-only ECO's function. Its layouts passed sign-off in
-the working checkout (run 20); the release record from a fresh clone is to
+the working checkout (runs 20 and 24); the release record from a fresh clone is to
 come. ``make handoff`` writes the grade's views into
 ``build/handoff/branch_150`` and ``build/handoff/combiner_150``, as for the
 released levels (section 5), with the SDC of each mode at 150 MHz.

@@ -62,19 +62,19 @@ combiner,synth_cells,27173
 combiner,timed_endpoints,10068
 combiner,wire_length_um,1.57879e+06
 combiner_150,bench_cycles_per_symbol,2
-combiner_150,cell_area_um2,435182
-combiner_150,core_area_um2,715106
-combiner_150,die_area_um2,3.91921e+06
+combiner_150,cell_area_um2,429347
+combiner_150,core_area_um2,714612
+combiner_150,die_area_um2,3.91653e+06
 combiner_150,excepted_endpoints,118
 combiner_150,exceptions,4
-combiner_150,hold_slack_ns,0.108859
+combiner_150,hold_slack_ns,0.072773
 combiner_150,max_delays_ns,46.666
 combiner_150,period_ns,6.666
-combiner_150,power_mw,121.167
-combiner_150,setup_slack_ns,0.406639
+combiner_150,power_mw,120.719
+combiner_150,setup_slack_ns,0.547885
 combiner_150,synth_cells,27354
 combiner_150,timed_endpoints,10068
-combiner_150,wire_length_um,1.62631e+06
+combiner_150,wire_length_um,1.60358e+06
 combiner_eco,bench_cycles_per_symbol,2
 combiner_eco,cell_area_um2,419703
 combiner_eco,core_area_um2,711726
