@@ -368,3 +368,18 @@ exist at that stage.
      - 0
      - combiner cells 419,703
      - ``23-rebuild.rst``
+   * - 24
+     - combiner_150
+     - 8eb3e2a
+     - The grade's top with its die held at 2,800.32 x 1,398.60 um and a
+       placement density target of 0.70; trials at 0.75 and 0.80 and on
+       the derived die (sign-off's extraction left one load of a net
+       unannotated there); sign-off with ``--record`` in the working
+       checkout: SIGNOFF PASS
+     - combiner_150 +0.548 (sign-off)
+     - 0
+     - combiner_150 +0.073 (sign-off)
+     - 0
+     - 0
+     - combiner_150 cells 429,350
+     - ``24-grade-top-die-density.rst``
