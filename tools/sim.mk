@@ -101,10 +101,12 @@ sim-case:
 # ----------------------------------------------------------------------------
 # Hand-made mutants
 # ----------------------------------------------------------------------------
-# Each patch under tests/mutants breaks one gate condition of the delay
-# buffer, and the partition bench must fail on it in one of these runs. The
-# RTL as it stands is run the same way first and must pass, so that a
-# harness that fails on its own is not taken for a caught mutant.
+# Each patch in MUTANT_PATCHES breaks one line of the RTL, and the bench of
+# MUTANT_DESIGN must fail on it in one of MUTANT_RUNS. By default these are
+# the gate conditions of the delay buffer under tests/mutants, on the
+# partition bench; the Makefile runs the top's under tests/mutants/combiner
+# too. The RTL as it stands is run the same way first and must pass, so that
+# a harness that fails on its own is not taken for a caught mutant.
 MUTANT_DESIGN  ?= designs/branch.json
 MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
 MUTANT_RUNS    ?= regimes delay
