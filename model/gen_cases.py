@@ -1014,6 +1014,129 @@ def run_core_reset(bench):
     bench.run(40)
 
 
+# stages of a polarization path that hold a symbol, and the reset MSE_SHIFT
+FLUSH_STAGES = ("summed", "rotating", "derotated", "decided", "measured", "error", "broadcast")
+MSE_SHIFT_RESET = 4
+
+
+def run_core_flush(bench):
+    """rst_n with a symbol in each pipeline stage, or a lone sample in each pair.
+
+    Two resets meet full-rate traffic at both phases, so that every stage of
+    both paths holds a symbol when one of them is taken. Two more meet lone
+    samples on all four branches, so that every lone pulse is high when one
+    of them is taken. The sources stop while the core is held in reset, so
+    nothing follows the release, and both averages, both phases and STATUS
+    are read before the streams start again: they must hold their reset
+    values, which a valid or a lone pulse that outlives the reset would move
+    in the first cycle after the release.
+    """
+    h = PolarizationSource(
+        seed=521, order=2, noise=0.03,
+        main=BranchChannel([(0.90, 0.10)]),
+        diversity=BranchChannel([(0.85, -0.05)], lag=1),
+    )
+    v = PolarizationSource(
+        seed=522, order=1, noise=0.04,
+        main=BranchChannel([(0.95, -0.05)]),
+        diversity=BranchChannel([(0.80, 0.15)]),
+    )
+    bench.sources = [h, v]
+    bench.start()
+    paths = bench.model.paths
+    occupied = {(name, stage): False for name in "hv" for stage in FLUSH_STAGES}
+    lone_seen = 0
+
+    def take_reset(first):
+        """rst_n low from cycle first; steps to the cycle in which the core takes it."""
+        bench.run_to(first)
+        bench.rst_n = 0
+        # the core takes the reset in the step that starts with core_reset set
+        while not bench.model.sequencer.core_reset:
+            bench.step()
+
+    def release(first, length):
+        bench.traffic("off", "off")
+        bench.run_to(first + length)
+        bench.rst_n = 1
+        while bench.model.sequencer.core_block:
+            bench.step()
+        bench.run(4)
+        # nothing has followed the reset
+        bench.read(H_MSE, expect=0)
+        bench.read(V_MSE, expect=0)
+        bench.read(H_PHASE, expect=0)
+        bench.read(V_PHASE, expect=0)
+        bench.read(H_MSE_SHIFT, expect=MSE_SHIFT_RESET)
+        bench.read(STATUS, expect=0)
+        bench.note(f"released at {first + length}, averages, phases and STATUS read as zero "
+                   f"by {bench.cycle}")
+
+    # symbols in flight
+    for phase, length in ((0, 6), (1, 9)):
+        # tracking is switched on with no symbol in flight
+        bench.traffic("off", "off")
+        bench.run(40)
+        bench.write(H_CONTROL, polarization_control(2, 1, 4, 6))
+        bench.write(V_CONTROL, polarization_control(1, 1, 5, 7))
+        bench.write(H_MSE_SHIFT, 2)
+        bench.write(V_MSE_SHIFT, 3)
+        for window in WINDOWS:
+            bench.write(window + CONTROL, branch_control(1, 1, 7, 8))
+        bench.traffic("full", "full")
+        bench.run(300)
+        if bench.value(H_MSE) == 0 or bench.value(V_MSE) == 0:
+            raise ModelError("core_flush: a leaky average is still zero before the reset")
+
+        bench.run_to_even()
+        first = bench.cycle + 20 + phase
+        take_reset(first)
+        held = []
+        for name, path in zip("hv", paths):
+            for stage in FLUSH_STAGES:
+                if getattr(path, stage) is not None:
+                    occupied[(name, stage)] = True
+                    held.append(f"{name}.{stage}")
+            if path.measured is not None and path.measured[5] >> MSE_SHIFT_RESET == 0:
+                raise ModelError(f"core_flush: {name} square {path.measured[5]} "
+                                 f"would not move the average")
+        bench.note(f"rst_n low from {first}, core reset at {bench.cycle} holding {' '.join(held)}")
+        release(first, length)
+
+        # the streams start again from the reset state
+        bench.traffic("full", "full")
+        bench.resync(bench.cycle)
+        bench.run(200)
+        bench.read(H_MSE)
+        bench.read(V_MSE)
+        bench.run(40)
+
+    # lone samples in flight: h_main and v_diversity, then h_diversity and v_main
+    for (h_valids, v_valids), length in ((((1, 0), (0, 1)), 8), (((0, 1), (1, 0)), 11)):
+        bench.traffic("off", "off")
+        bench.run(40)
+        bench.run_to_even()
+        first = bench.cycle + 20
+        # every input until rst_n rises is cleared by the reset or lies before it
+        for cycle in range(first - 10, first + length):
+            h.overrides[cycle] = h_valids
+            v.overrides[cycle] = v_valids
+        take_reset(first)
+        flags = bench.model.stream.lone()
+        lone_seen |= flags
+        bench.note(f"rst_n low from {first}, core reset at {bench.cycle} with lone pulses 0x{flags:x}")
+        release(first, length)
+        bench.traffic("full", "full")
+        bench.resync(bench.cycle)
+        bench.run(200)
+
+    missed = [f"{name}.{stage}" for (name, stage), seen in occupied.items() if not seen]
+    if lone_seen != 0xF:
+        missed.append(f"lone pulses 0x{0xF & ~lone_seen:x}")
+    if missed:
+        raise ModelError(f"core_flush: no reset met {' '.join(missed)}")
+
+
 def run_axi_reset(bench):
     """aresetn alone in traffic and in transfers; the data path keeps its set-up."""
     h = PolarizationSource(
@@ -1862,6 +1985,7 @@ RUNS = {
     "delay": run_delay,
     "tapwrite": run_tapwrite,
     "core_reset": run_core_reset,
+    "core_flush": run_core_flush,
     "axi_reset": run_axi_reset,
     "axi_pulse": run_axi_pulse,
     "lone": run_lone,
