@@ -142,6 +142,9 @@ PROJECT_GOALS  = ci signoff own-checks own-checks-eco own-checks-meco own-checks
                  grade-source eco-build \
                  meco-build eco-equivalence meco-equivalence handoff spare-map
 LEVEL_NETLISTS = build/branch/final/final.v build/combiner/final/final.v
+# Hand-made mutants of the top, each of which the core_flush run must catch
+TOP_MUTANTS    = MUTANT_DESIGN=design.json MUTANT_RUNS=core_flush MUTANT_OUT=build/mutants_combiner \
+                 MUTANT_PATCHES="$(sort $(wildcard tests/mutants/combiner/*.patch))"
 CI_OUT         = build/ci
 
 ifneq ($(filter $(PROJECT_GOALS) fill-checks-%,$(MAKECMDGOALS)),)
@@ -156,6 +159,7 @@ ci:
 	signoff run signoff/branch.toml --early build/branch/place/placed.def --out $(CI_OUT)/branch_early
 	$(MAKE) -f tools/checks.mk checks-netlists reset-pins
 	$(MAKE) -f tools/sim.mk sim-mutants
+	$(MAKE) -f tools/sim.mk sim-mutants $(TOP_MUTANTS)
 	signoff run signoff/combiner.toml --early build/checks/netlist/combiner.v --out $(CI_OUT)/combiner_early
 	$(MAKE) eco-source
 	signoff run signoff/combiner_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/combiner_eco
@@ -282,6 +286,7 @@ FLAT_ARGS_150     = FLAT_SDC_func=constraints/combiner_150/func.sdc
 own-checks:
 	$(MAKE) -f tools/sim.mk sim-four-state
 	$(MAKE) -f tools/sim.mk sim-mutants
+	$(MAKE) -f tools/sim.mk sim-mutants $(TOP_MUTANTS)
 	$(call own_checks,branch,combiner,)
 
 own-checks-eco:

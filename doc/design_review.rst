@@ -854,3 +854,44 @@ name the run that made them.
        the project sees this pin. The mutant check passes at its bar
        (29 of 30, run 21), and the survivor is listed in the README.
      - Not covered.
+   * - R7
+     - A valid or lone pulse of the top that keeps its value through the
+       core reset acts in the first cycle after the release. Kept in the
+       back-rotation stage (cycle 11), a symbol in that stage when the
+       reset is taken adds its square, shifted by the reset ``MSE_SHIFT``,
+       to the leaky average; a kept lone pulse sets its ``STATUS`` bit.
+       The ``core_reset`` run reads neither average nor ``STATUS``, and
+       the twelve bench runs pass with either reset dropped.
+     - Moderate
+     - None in the design: the plan, section 3.2, has ``core_reset``
+       clear every register of the top but the sequencer and the
+       synchronizer and the data registers that a valid qualifies, and
+       the RTL does so.
+     - ``core_flush``: four resets, two with a symbol in each stage of
+       both paths (both phases) and two with a lone sample on each branch,
+       with both averages, both phases and ``STATUS`` read before the
+       streams start again. ``make ci`` runs it on the RTL and on three
+       hand-made mutants in ``tests/mutants/combiner`` (the back-rotation
+       valid's reset and each lone pulse's reset dropped), and fails
+       unless each is caught.
+   * - R8
+     - Six other resets of the top can be dropped with no run failing,
+       ``core_flush`` included: the capture valids of each path
+       (``main_capture_valid``, ``diversity_capture_valid``), the
+       transport valids of each pair (``main_sample_valid``,
+       ``diversity_sample_valid``), and the path's ``decision_error_valid``
+       and ``error_valid``. By reading the RTL, no output can show them.
+       A kept value acts only in the first cycle after the release. The
+       branch sum loads only when both capture valids are high, and the
+       partner's was cleared. The partitions leave reset one cycle after
+       the core, so a transport valid or an ``error_valid`` of that cycle
+       meets a partition still in reset. A kept ``decision_error_valid``
+       gives one ``error_valid`` a cycle later, which a partition pairs
+       only with a symbol in its stage 14, and its stages were cleared
+       by its reset; the phase loop takes it only with ``track`` set,
+       which the reset clears and which no write can set before
+       ``core_block`` falls, four cycles after ``core_reset``.
+     - Low
+     - None in the design.
+     - Not covered: no output can show them. The reasoning was not
+       checked by a proof.

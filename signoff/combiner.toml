@@ -73,6 +73,19 @@ driver     = "sg13g2_buf_4"
 load_ff    = 10
 
 # ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# The bench takes twelve runs, and all twelve are taken. The core_flush run
+# resets the core with a symbol in each stage of both paths, and with a lone
+# sample on each branch, and reads both averages, both phases and STATUS
+# before the streams start again. It counts for coverage and mutants (but
+# not at a release).
+[[extra_bench]]
+top      = "combiner_tb"
+files    = ["tb/combiner_tb.sv"]
+plusargs = ["+test=core_flush"]
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 [[allow]]

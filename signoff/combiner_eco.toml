@@ -85,6 +85,16 @@ driver     = "sg13g2_buf_4"
 load_ff    = 10
 
 # ----------------------------------------------------------------------------
+# Further bench runs
+# ----------------------------------------------------------------------------
+# As at the released top: the core_flush run, on the patched copy, counts
+# for coverage and mutants (but not at a release).
+[[extra_bench]]
+top      = "combiner_tb"
+files    = ["build/eco/source/tb/combiner_tb.sv"]
+plusargs = ["+test=core_flush +cases=build/eco/source/tests/cases"]
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 [[allow]]
